@@ -1,0 +1,85 @@
+# Top level limits
+kind = "block"
+kit = "sky130hd"
+
+# Twice the planned 13,000 cells of the top's own logic
+cells = 26000
+
+# Corners
+[[corner]]
+name = "ss_100C_1v60"
+role = "slow"
+
+[[corner]]
+name = "tt_025C_1v80"
+role = "typical"
+
+[[corner]]
+name = "ff_n40C_1v95"
+role = "fast"
+
+# Static drop, this level's share of 3% per rail
+[limits]
+ir_drop_pct = 2.0
+
+# Signals and grid up to met5
+[routing]
+top_layer = "met5"
+top_supply_layer = "met5"
+
+# Mask SRAM power for the drop analysis
+[power]
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+
+# Core clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 12.0
+uncertainty_ns = [0.05, 0.36]
+
+# Register port clock, asynchronous to clk
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+# Scan capture and shift at 20 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["capture", "shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.36]
+
+# Pixel array inputs and strobes
+[[timing.port]]
+name = ["px*"]
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 5.4]
+
+# Event stream
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# Register port, against reg_clk
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+# Sustained throughput, 1.3 million events per second at 12 ns
+[[goal]]
+figure = "bench_cycles_per_event"
+max = 64.0
