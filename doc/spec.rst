@@ -298,3 +298,22 @@ Trial synthesis
 
 The first synthesis of both levels at 12.0 ns sets ``NUM_BINS`` and the partition height.
 Its figures are recorded in the run table (``runs/``) and here.
+
+Provisions for the late change
+------------------------------
+
+The partition's configuration window has 64 words, of which 4 are used, and the top forwards
+the whole window, so a new partition register needs no change at the top. ``col_sample`` is
+the only reader of ``px_col``, so gating columns before the OR tree and the trigger is one
+insertion. The ``px_abort`` register's input is one OR of named terms.
+
+A column-inhibit register gates column lines before the OR tree, but an inhibited hot cell
+still stops the array's TDC at the first column line to rise. The late change must therefore:
+
+* send ``px_abort`` (a fast recharge) when only inhibited columns are hit while the pixel is
+  armed, so that the next real trigger does not carry the hot cell's fine time
+* block the pixel's trigger from the cycle after such a hit until the fast recharge has ended,
+  ``RECHARGE`` cycles after the abort strobe, because a real photon in that time would be
+  joined to the hot cell's fine time and lose its cells to the recharge
+
+The patched testbench fires a real photon in each cycle of that interval.

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan alone, and
+again later from a second reading of the plan. Each finding below was checked against the SRAM
+views, the cell Liberty and the plan, and the plan was fixed. No requirement was eased. The
+last column names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run that covers
+the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Rotated SRAMs cannot reach the grid. After a 90-degree turn the SRAM's met4 ring sides lie
+       horizontal, parallel to met5, so met5 straps at a regular pitch land on them only by
+       chance and both supplies stay open.
+     - Four met5 straps along the SRAM row, edge-aligned on the four ring bars and about 10 um
+       wide, joined to the channel met4 straps. Fallback: an unrotated row and a wider die.
+     - Top grid check at placement (CI's unconnected-supply check), then sign-off macros, grid
+       and ir on the routed top
+   * - R2
+     - high
+     - The event summary needs 73 to 78 bits (pixel, timestamp, total, two moments), so one
+       summary beat per pixel cannot hold it.
+     - Two summary beats per pixel. An event of four pixels is 17, 25 or 41 beats at 8, 16 or 32
+       bins.
+     - Beat layouts in the interface document; every run compares every field of every beat
+   * - R3
+     - high
+     - At 8 bins a bin holds 512 cells, and a fully fired bin wraps a 9-bit counter to 0.
+     - Bin width ``$clog2(4096 / NUM_BINS + 1)``, packed ``floor(64 / width)`` to a result beat.
+     - ``saturation``: all 4,096 cells fired, no mask
+   * - R4
+     - medium
+     - A frame that straddles the 16-bit coarse wrap is misordered when sorted unsigned.
+     - Sort on the offset from the frame's first trigger, modulo 2^24.
+     - ``order``: a frame across the wrap with spread triggers
+   * - R5
+     - medium
+     - ``res_*`` registered on both sides cannot run a plain valid/ready handshake: beats are
+       repeated or lost.
+     - Credit-based transfer: the top lowers ``res_ready`` while fewer than four skid entries are
+       free and takes every valid beat.
+     - ``stalls``: toggling ``ev_ready`` throttles the correction lanes
+   * - R6
+     - high
+     - A reset of one domain alone completes or invents a register transfer.
+     - Handshake flops of both sides cleared for either reset, no transfer until the top and
+       the partitions have left reset, hold registers without reset, minimum reset lengths
+       specified. Refined by S2 below.
+     - ``reset_core``, ``reset_register``, ``reset_both``
+   * - R7
+     - high
+     - In the late change an inhibited hot column never triggers but still freezes the TDC, so
+       the next real trigger carries the hot cell's fine time.
+     - The late change also aborts when only inhibited columns are hit while armed.
+     - Patched testbench of the late change (not built yet)
+   * - R8
+     - high
+     - Gated branches carry one clock-gate delay that the always-on branch lacks, so always-on
+       port registers sit about 0.3 ns early and hold across the boundary is at risk.
+     - The always-on branch gets the same clock gate with its enable tied high.
+     - Sign-off clocks check at both levels, flat hold at ff over all four placements
+   * - R9
+     - medium
+     - The SRAM's ``dout`` pins allow 27.6 fF, and a capture register at the channel mouth is
+       up to 52 fF away.
+     - One buffer per data output within 150 um of its pin, allowed inside the channel
+       blockage.
+     - Top sign-off electrical, half-cycle read slack at ss in the placed top
+   * - R10
+     - medium
+     - An 880 x 400 um partition lands above the 50% utilization target after taps, tree and
+       repair.
+     - First plan 880 x 460 um, then the height is set from trial synthesis.
+     - Utilization on the placed and routed partition
+   * - S1
+     - high
+     - A cell that fires while the die is held disarmed stops the TDC, and nothing recharges the
+       pixel before the next arming, so the next event carries a stale fine time and an old
+       cell. The first arming after reset has the same fault.
+     - Every arming follows a recharge strobe by exactly ``RECHARGE`` cycles. When the die has to
+       wait for the result path, it sends a new recharge strobe once the path is free. The first
+       arming after ``RUN`` is set also starts with a recharge.
+     - ``stalls``: a dark count while held disarmed, then a real photon
+   * - S2
+     - high
+     - ``reg_rst_n`` clears core-domain handshake flops asynchronously while the core runs, so a
+       register or SRAM write can be cut inside its setup window.
+     - Each domain learns of the other's reset through a synchronized ready flag and clears its
+       own handshake flops synchronously. A core access already issued completes, a waiting one
+       is cancelled. SRAM control registers have no reset.
+     - ``reset_register`` and ``reset_both``: reset asserted in each cycle of a transfer
+   * - S3
+     - medium
+     - Pixels that trigger in the same cycle can be sorted in the wrong order, because a key
+       taken relative to one pixel's full timestamp is negative for an earlier photon.
+     - The key subtracts ``{coarse0, 8'h00}``, the coarse part of the first trigger cycle, so no
+       key is negative. The header takes the first timestamp from the head of the sorted list.
+     - ``order``: same-cycle triggers with different fine times
+   * - S4
+     - medium
+     - In the late change a real photon just after an inhibited-only hit triggers with the hot
+       cell's TDC value while the abort recharges the pixel.
+     - The late change blocks the trigger from the cycle after an inhibited-only hit until the
+       fast recharge has ended (specification, provisions for the late change).
+     - Patched testbench of the late change (not built yet)
+   * - S5
+     - medium
+     - The plan latched the temperature band both at arming and at readout start, so a band
+       written while the die is armed could be ignored for the next event.
+     - The band is latched at readout start only.
+     - ``bands``: band written while armed
