@@ -15,7 +15,7 @@ its pin cycle. Cycle arithmetic below is in ``clk`` cycles unless a ``reg_clk`` 
 named. Bit 0 is the least significant bit. ``p`` is a pixel index (0 to 3), ``c`` a column
 (0 to 63) and ``r`` a row (0 to 63).
 
-The block is built with ``NUM_BINS`` = 16. The sizes that follow from it are listed in
+The block is built with ``NUM_BINS`` = 32. The sizes that follow from it are listed in
 `Count bins`_.
 
 Top-level ports
@@ -157,10 +157,12 @@ last pin cycle of the window, within the bound of 8.
 Readout
 ~~~~~~~
 
-Once every pixel that takes part is decided, and if at least one was accepted,
+Once every pixel that triggered in the frame is decided, and if at least one was accepted,
 ``px{p}_read`` is high on every accepted pixel in pin cycle ``X``. ``X`` is the largest of
-``t0 + COINC + 4`` and ``t + WINDOW + 7`` over the pixels that take part, each with its own
-trigger cycle and window. The array must then drive row pair ``k`` (rows ``2k`` and ``2k+1``, ``k`` =
+``t0 + COINC + 4`` and ``t + WINDOW + 7`` over the pixels that triggered, each with its own
+trigger cycle and window. A pixel that triggered without taking part (only possible with
+``COINC`` below 4) is aborted at its own decision, and the frame waits for it, so a
+validation never outlasts its frame. The array must then drive row pair ``k`` (rows ``2k`` and ``2k+1``, ``k`` =
 0 to 31) on ``px{p}_row`` in pin cycle ``X + 2 + k`` with ``px{p}_row_valid`` high. The
 cadence is fixed: the masks are applied by timing, so rows that arrive at other cycles are
 counted with the wrong masks. ``px{p}_recharge`` is then high on every pixel in pin cycle
@@ -217,8 +219,8 @@ Event format
 ------------
 
 An event is a header beat followed, for each accepted pixel in timestamp order, by two
-summary beats and ``NUM_BINS / 4`` bin beats. With four accepted pixels it is 25 beats at 16
-bins (17 at 8, 41 at 32). Events follow each other without gaps in the stream, apart from
+summary beats and ``NUM_BINS / 4`` bin beats. With four accepted pixels it is 41 beats at 32
+bins (17 at 8, 25 at 16). Events follow each other without gaps in the stream, apart from
 ``ev_valid`` being low.
 
 .. list-table:: Header beat

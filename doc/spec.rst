@@ -23,7 +23,7 @@ Levels and sizes
      - Size
    * - Partition level
      - ``spc_pixel``
-     - 13,000 cells planned (see `Trial synthesis`_)
+     - 13,000 cells planned, 4,400 measured (see `Trial synthesis`_)
    * - Top level, own logic
      - ``spc_top``
      - 13,000 cells planned
@@ -41,7 +41,7 @@ Levels and sizes
      - every clock at 50 ns
    * - Count bins
      - ``NUM_BINS`` in ``spc_pkg``
-     - 16 (8, 16 or 32 accepted)
+     - 32, set by trial synthesis (8, 16 or 32 accepted)
 
 ``NUM_BINS`` is a package parameter shared by both levels, so the top instantiates the
 partition with no parameter override.
@@ -182,7 +182,7 @@ With ``WINDOW`` = 8, ``COINC`` = 8, ``RECHARGE`` = 16 and every pixel triggering
 window 0 to 7, ``sts_pass`` at 12, decision at 13, ``ctl_read`` at 14, ``px_read`` at 15, row
 pairs at the pins 17 to 48, ``px_recharge`` at 49, and the first judged pin cycle of the next
 frame at 49 + 16 - 1 = 64. The frame is 64 cycles, which is 1.3 million frames per second at
-12 ns. An event of four pixels is 25 beats and leaves within the frame. Popcount drain, result
+12 ns. An event of four pixels is 41 beats and leaves within the frame. Popcount drain, result
 transfer, correction, sorting and event output overlap the recharge and the next frame.
 
 Result path
@@ -296,24 +296,36 @@ levels add. Each SRAM counts as 5 mW.
 Trial synthesis
 ---------------
 
-The first synthesis of both levels at 12.0 ns sets ``NUM_BINS`` and the partition height.
-Its figures are recorded in the run table (``runs/``) and here.
+The first synthesis of the partition at 12.0 ns and ss_100C_1v60, with every register kept
+under its own name and the clock gates kept, gave the figures below. The 8- and 32-bin netlists
+were made from the same RTL with only ``NUM_BINS`` changed.
 
-Provisions for the late change
-------------------------------
+.. list-table::
+   :header-rows: 1
 
-The partition's configuration window has 64 words, of which 4 are used, and the top forwards
-the whole window, so a new partition register needs no change at the top. ``col_sample`` is
-the only reader of ``px_col``, so gating columns before the OR tree and the trigger is one
-insertion. The ``px_abort`` register's input is one OR of named terms.
+   * - ``NUM_BINS``
+     - Cells
+     - Flops
+     - Area (um2)
+   * - 8
+     - 3,562
+     - 1,335
+     - 48,791
+   * - 16
+     - 3,910
+     - 1,420
+     - 52,313
+   * - 32
+     - 4,371
+     - 1,564
+     - 58,147
 
-A column-inhibit register gates column lines before the OR tree, but an inhibited hot cell
-still stops the array's TDC at the first column line to rise. The late change must therefore:
+The partition is about a third of the planned 13,000 cells at every bin count. The plan counted
+3,000 scan flops and 10,000 gates, but the partition needs only about 1,560 flops, and the
+popcount and ones-count trees map onto full adders of the kit, so each tree takes a few hundred
+cells rather than thousands. No function was added or removed to meet the estimate.
+``NUM_BINS`` is set to 32, the count nearest the plan. The frame rate is unchanged: a 4-pixel
+event is 41 beats, within the 64-cycle frame, and each correction lane takes 32 cycles a frame.
 
-* send ``px_abort`` (a fast recharge) when only inhibited columns are hit while the pixel is
-  armed, so that the next real trigger does not carry the hot cell's fine time
-* block the pixel's trigger from the cycle after such a hit until the fast recharge has ended,
-  ``RECHARGE`` cycles after the abort strobe, because a real photon in that time would be
-  joined to the hot cell's fine time and lose its cells to the recharge
-
-The patched testbench fires a real photon in each cycle of that interval.
+The partition height is derived from the measured area for 50% utilization on the routed
+partition (see the run records in ``runs/``).
