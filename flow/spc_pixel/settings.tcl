@@ -1,0 +1,51 @@
+# Pixel partition flow settings
+
+# Floorplan
+set die_width 880.0
+set die_height 193.12
+set core_margin 5.0
+set tap_distance 14.0
+set edge_keepout_depth 5.44
+set utilization_target 50.0
+set utilization_headroom 12.0
+set utilization_tolerance 3.0
+
+# Pins
+set north_ports {px_*}
+set centre_port clk
+set pin_layer met2
+set pin_length 1.0
+set routing_layers met1-met4
+
+# Power grid
+set rail_width 0.48
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 55.2
+set strap_offset 27.6
+
+# Placement
+set place_density 0.60
+
+# Scan
+set scan_chains 4
+set scan_serpentine_bin 10.0
+set scan_plain_flop {__df}
+set scan_twin_flop {__sdf}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_output_pin Q
+set scan_port_buffer {sky130_fd_sc_hd__buf_2 A X}
+
+# Clock tree
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set port_register_spread 0.3
+set hold_margin 0.1
+
+# Routing
+set routing_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set clock_layers met3-met4
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
