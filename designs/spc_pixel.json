@@ -46,7 +46,9 @@
       "rtl/top/event_fifo.sv",
       "rtl/top/spc_top.sv",
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/spc_bench_if.sv",
       "tb/spc_tb_pkg.sv",
+      "tb/spc_tests_pkg.sv",
       "tb/spc_port_checks.sv",
       "tb/spc_tb.sv"
     ],
@@ -65,8 +67,10 @@
       "+test=reset_core",
       "+test=reset_register",
       "+test=reset_both",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/spc_tb_pkg.sv",

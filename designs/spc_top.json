@@ -57,7 +57,9 @@
   "bench": {
     "top": "spc_tb",
     "files": [
+      "tb/spc_bench_if.sv",
       "tb/spc_tb_pkg.sv",
+      "tb/spc_tests_pkg.sv",
       "tb/spc_port_checks.sv",
       "tb/spc_tb.sv"
     ],
@@ -75,8 +77,10 @@
       "+test=reset_core",
       "+test=reset_register",
       "+test=reset_both",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/spc_tb_pkg.sv",
