@@ -113,7 +113,7 @@ recharge time.
 
 The block arms the die only when the result path can take a whole frame, that is, when every
 pixel read in the last frame has delivered all its result beats to the top and the event
-builder has started the last frame's event. If it cannot arm at the end of the ``RECHARGE``
+builder has room for one more frame description (it holds two). If it cannot arm at the end of the ``RECHARGE``
 count, it waits, counting each waiting cycle in ``DEAD_COUNT``. When the path is free again,
 it strobes ``px{p}_recharge`` on every pixel once more and arms ``RECHARGE`` cycles after
 that strobe. A cell that fired while the die was held disarmed therefore never reaches the

@@ -191,12 +191,15 @@ Result path
 Each partition sends its result beats over ``res_*``, which is registered on both sides. The
 top keeps a skid buffer of 8 beats per pixel and lowers ``res_ready`` while fewer than 4
 entries are free, because a beat can be in flight for 3 cycles after the top lowers it.
-Each pixel has a correction lane with one multiplier. It corrects one bin per cycle and keeps
-the pixel's corrected record until the event builder has sent it. The event builder reads the
-records in timestamp order and writes the event beats into the 16-entry FIFO. The die is armed
-again only when every pixel read in the last frame has delivered its last result beat and the
-builder has taken the last frame's description, so back-pressure holds the die disarmed and
-never drops an event.
+Each pixel has a correction lane with one multiplier. It corrects one bin per cycle into a
+staging record, which moves in one cycle into the pixel's output record once the event builder
+has sent the previous one. At 32 bins a lane needs about 43 cycles a frame and can wait up to 40
+for its turn in an event, so without the staging copy the lanes would hold the die disarmed.
+The event builder reads the records in timestamp order and writes the event beats into the
+16-entry FIFO. It holds two frame descriptions, because an event of four pixels ends about 124
+cycles after its readout starts. The die is armed again only when every pixel read in the last
+frame has delivered its last result beat and the builder has room for a description, so
+back-pressure holds the die disarmed and never drops an event.
 
 Timestamp sorter
 ----------------

@@ -34,7 +34,7 @@ gds = "build/spc_pixel/final/spc_pixel.gds"
 lib = { slow = "build/spc_pixel/views/spc_pixel_ss_100C_1v60.lib", typical = "build/spc_pixel/views/spc_pixel_tt_025C_1v80.lib", fast = "build/spc_pixel/views/spc_pixel_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
-name = ["u_mask_store.g_memory*.u_mask.u_sram/addr0*", "u_mask_store.g_memory*.u_mask.u_sram/addr1*", "u_mask_store.g_memory*.u_mask.u_sram/wmask0*"]
+name = ["u_mask_store.u_mask*.u_sram/addr0*", "u_mask_store.u_mask*.u_sram/addr1*", "u_mask_store.u_mask*.u_sram/wmask0*"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell drives; the SDC's data-path limit of 0.75 ns holds them"
 
 # Scan chain ends, against the chain's clock

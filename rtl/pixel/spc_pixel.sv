@@ -113,21 +113,21 @@ module spc_pixel
 
   clock_gate u_gate_timestamp (
     .clk         (clk),
-    .enable      (timestamp_enable),
+    .enable      (timestamp_enable || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (clk_timestamp)
   );
 
   clock_gate u_gate_readout (
     .clk         (clk),
-    .enable      (readout_enable),
+    .enable      (readout_enable || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (clk_readout)
   );
 
   clock_gate u_gate_config (
     .clk         (clk),
-    .enable      (config_enable),
+    .enable      (config_enable || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (clk_config)
   );
