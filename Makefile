@@ -1,0 +1,52 @@
+# Tidewater-SPC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+THREADS ?= 4
+
+include tools/tools.mk
+-include tools/sim.mk
+-include tools/checks_tools.mk
+-include scripts/checks.mk
+-include scripts/flat.mk
+-include flow/spc_pixel/spc_pixel.mk
+-include flow/spc_top/spc_top.mk
+
+.PHONY: help
+help:
+	@echo "make ci        checks that CI runs"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+
+# Sign-off groups that CI runs, each in its own output folder
+SIGNOFF := signoff
+SIGNOFF_CI_GROUPS := lock,design,bench,mutants
+
+.PHONY: ci ci-pixel-function ci-top-function ci-pixel-early ci-top-early
+ci-pixel-function:
+	$(SIGNOFF) run signoff/spc_pixel.toml --only $(SIGNOFF_CI_GROUPS) -j $(THREADS) --out $(BUILD)/signoff/ci-spc_pixel
+
+ci-top-function:
+	$(SIGNOFF) run signoff/spc_top.toml --only $(SIGNOFF_CI_GROUPS) -j $(THREADS) --out $(BUILD)/signoff/ci-spc_top
+
+ci-pixel-early: pixel-place
+	$(SIGNOFF) run signoff/spc_pixel.toml --early $(BUILD)/spc_pixel/spc_pixel_placed.def -j $(THREADS) --out $(BUILD)/signoff/early-spc_pixel
+
+ci-top-early: pixel-views-placed
+	$(MAKE) --no-print-directory top-synth
+	$(SIGNOFF) run signoff/spc_top.toml --early $(BUILD)/spc_top/synth/spc_top.v -j $(THREADS) --out $(BUILD)/signoff/early-spc_top
+
+# Every CI step runs, and the last line counts them
+CI_STEPS := ci-pixel-function ci-top-function pixel-ci pixel-equiv ci-pixel-early ci-top-early \
+  pixel-check-floorplan pixel-check-floorplan-cases
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "ci: failed steps:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
