@@ -165,8 +165,9 @@ trigger cycle and window. A pixel that triggered without taking part (only possi
 validation never outlasts its frame. The array must then drive row pair ``k`` (rows ``2k`` and ``2k+1``, ``k`` =
 0 to 31) on ``px{p}_row`` in pin cycle ``X + 2 + k`` with ``px{p}_row_valid`` high. The
 cadence is fixed: the masks are applied by timing, so rows that arrive at other cycles are
-counted with the wrong masks. ``px{p}_recharge`` is then high on every pixel in pin cycle
-``X + 34``.
+counted with the wrong masks. ``px{p}_row`` and ``px{p}_row_valid`` are ignored outside pin
+cycles ``X + 2`` to ``X + 33`` of a readout of that pixel, so an array that drives them at other
+times changes no count. ``px{p}_recharge`` is then high on every pixel in pin cycle ``X + 34``.
 
 If no pixel is accepted, ``px{p}_recharge`` is high on every pixel in pin cycle ``X`` and no
 event is sent.
@@ -518,7 +519,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock
-domain. Hold ``test_mode`` low, or the synchronizers are bypassed.
+domain. With ``test_mode`` high the synchronizers are bypassed, so that a tester controls the
+resets from their pins: each reset then releases its logic in the pin cycle in which it is first
+high, the partitions together with the top, and the time base reads ``(n - a) mod 2^16`` in pin
+cycle ``n``. With ``scan_en`` low the block otherwise works as in normal operation.
 
 .. list-table::
    :header-rows: 1
