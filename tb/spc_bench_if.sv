@@ -7,6 +7,7 @@ interface spc_bench_if;
   logic reg_clk;
   logic rst_n;
   logic reg_rst_n;
+  logic test_mode;
   logic reg_req;
   logic reg_we;
   logic [15:0] reg_addr;

@@ -15,6 +15,7 @@ module spc_tb;
   spc_bench_if bus ();
   wire rst_n = bus.rst_n;
   wire reg_rst_n = bus.reg_rst_n;
+  wire test_mode = bus.test_mode;
 
   // Ports
   logic [63:0] px_col[PIXELS];
@@ -33,7 +34,6 @@ module spc_tb;
   wire [31:0] reg_wdata = bus.reg_wdata;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  logic test_mode = 0;
   logic scan_en = 0;
   logic [19:0] scan_in = 0;
   wire [19:0] scan_out;
@@ -119,6 +119,7 @@ module spc_tb;
   initial begin
     bus.rst_n = 1;
     bus.reg_rst_n = 1;
+    bus.test_mode = 0;
     bus.reg_req = 0;
     bus.reg_we = 0;
     bus.reg_addr = 0;
@@ -140,6 +141,8 @@ module spc_tb;
   bit core_fall_pending = 0;
   bit core_rise_pending = 0;
   int core_rise_cycle = 0;
+  bit core_rise_bypass = 0;
+  int readout_due = -FOREVER;
   bit previous_valid = 0;
   bit previous_ready = 0;
   logic [63:0] previous_data = 0;
@@ -164,6 +167,7 @@ module spc_tb;
 
   always @(posedge rst_n) begin
     core_rise_cycle = bus.cycle;
+    core_rise_bypass = bus.test_mode;
     core_rise_pending = 1;
   end
 
@@ -187,7 +191,7 @@ module spc_tb;
         judge = 1;
       end
       if (core_rise_pending) begin
-        model.core_reset_rise(core_rise_cycle);
+        model.core_reset_rise(core_rise_cycle, core_rise_bypass);
         core_rise_pending = 0;
       end
 
@@ -199,10 +203,12 @@ module spc_tb;
       seen.read = px_read;
       seen.recharge = px_recharge;
       model.outputs(n, seen, ev_valid === 1'b1);
+      if (model.frame != null && model.frame.read) readout_due = model.frame.readout;
 
       for (int p = 0; p < PIXELS; p++) begin
         bench.array[p].strobe(n, px_abort[p] === 1'b1, px_recharge[p] === 1'b1, px_read[p] === 1'b1,
                               model.blind_cycles());
+        bench.array[p].die_readout = readout_due;
         bench.array[p].drive(n, col[p], tdc[p], row[p], valid[p]);
       end
       ready = bench.ready_now(n);

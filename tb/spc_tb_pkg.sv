@@ -174,6 +174,12 @@ package spc_tb_pkg;
       return 0;
     endfunction
 
+    // One certain value from cycle n on
+    function bit settled(int n);
+      bit [31:0] care = care_q.size() ? care_q[$] : base_care;
+      return (late_q.size() == 0 || late_q[$] < n) && care == '1;
+    endfunction
+
     // Fold updates that no read window can reach any more
     function void prune(int horizon);
       while (late_q.size() > 0 && late_q[0] < horizon) begin
@@ -206,6 +212,7 @@ package spc_tb_pkg;
     int held_to[$];
     bit held_sure[$];
     int time_origin;
+    int time_delay;
 
     function new();
       run = 0;
@@ -226,6 +233,7 @@ package spc_tb_pkg;
       abort_count = new(0);
       status = new(0);
       time_origin = -FOREVER;
+      time_delay = 2;
     endfunction
 
     function bit [31:0] ctrl();
@@ -233,7 +241,7 @@ package spc_tb_pkg;
     endfunction
 
     function bit [15:0] time_at(int n);
-      return 16'(n - time_origin - 2);
+      return 16'(n - time_origin - time_delay);
     endfunction
 
     // Bounds of DEAD_COUNT as sampled in cycle n, one cycle of doubt at each end of a hold
@@ -402,6 +410,10 @@ package spc_tb_pkg;
     int read_at;
     bit [63:0] shifted[64];
     bit quiet;
+    int stray_percent;
+    bit stray_edges;
+    int die_readout;
+    int stray_count;
     photon_t photons[int][$];
     rng noise;
 
@@ -409,6 +421,10 @@ package spc_tb_pkg;
       this.index = index;
       this.noise = noise;
       quiet = 0;
+      stray_percent = 0;
+      stray_edges = 0;
+      die_readout = -FOREVER;
+      stray_count = 0;
       blind_until = -FOREVER;
       read_at = -FOREVER;
       tdc_fine = 0;
@@ -448,6 +464,13 @@ package spc_tb_pkg;
       return {noise.next(), noise.next()};
     endfunction
 
+    // Row beats outside this pixel's own readout, which the block must ignore
+    function bit stray_beat(int n);
+      if (stray_edges && n >= die_readout - 6 && n <= die_readout + 1) return 1;
+      if (stray_edges && n >= die_readout + 34 && n <= die_readout + 45) return 1;
+      return stray_percent > 0 && noise.below(100) < stray_percent;
+    endfunction
+
     function void drive(int n, output bit [63:0] col, output bit [127:0] tdc, output bit [127:0] row, output bit row_valid);
       if (photons.exists(n)) begin
         int first_fine = FOREVER;
@@ -481,6 +504,10 @@ package spc_tb_pkg;
         int k = n - read_at - 2;
         row = {shifted[2 * k + 1], shifted[2 * k]};
         row_valid = 1;
+      end else if (stray_beat(n)) begin
+        row = {noise.next(), noise.next()};
+        row_valid = 1;
+        stray_count++;
       end else begin
         row = noise_word();
         row_valid = 0;
@@ -697,6 +724,10 @@ package spc_tb_pkg;
     int frames_seen;
     int holds_seen;
     int mask_waits;
+    bit at_rest;
+    bit dead_offset_known;
+    int dead_offset;
+    int test_mode_resets;
 
     function new();
       regs = new();
@@ -729,6 +760,10 @@ package spc_tb_pkg;
       frames_seen = 0;
       holds_seen = 0;
       mask_waits = 0;
+      at_rest = 0;
+      dead_offset_known = 0;
+      dead_offset = 0;
+      test_mode_resets = 0;
       mask_busy_from = -FOREVER;
       mask_busy_to = -FOREVER;
       busy_mask_en = 0;
@@ -817,10 +852,13 @@ package spc_tb_pkg;
       if (access_open) access_reset_seen = 1;
     endfunction
 
-    function void core_reset_rise(int first_high);
-      trace_note($sformatf("rst_n first high in cycle %0d", first_high));
+    // The synchronizers are bypassed in test_mode, so the time base starts two cycles earlier
+    function void core_reset_rise(int first_high, bit bypass);
+      trace_note($sformatf("rst_n first high in cycle %0d%s", first_high, pick(bypass, " with test_mode high", "")));
       in_reset = 0;
       regs.time_origin = first_high;
+      regs.time_delay = bypass ? 0 : 2;
+      if (bypass) test_mode_resets++;
       if (access_open && access_we && access_addr == ADDR_CTRL && access_data[0]) begin
         start_pending = 1;
         start_deadline = FOREVER;
@@ -880,8 +918,55 @@ package spc_tb_pkg;
       end
     endfunction
 
+    // Reason why a status or counter read in cycle n would not be exact, empty when it would be
+    function string unsettled(int n);
+      if (die != DIE_ARMED && die != DIE_STOPPED) return $sformatf("die %s", die_name(die));
+      if (frame != null || !events.idle()) return "a frame or an event is in progress";
+      if (access_open && access_we) return "a write is open";
+      if (!regs.status.settled(n)) return "STATUS";
+      if (!regs.frame_count.settled(n)) return "FRAME_COUNT";
+      if (!regs.event_count.settled(n)) return "EVENT_COUNT";
+      if (!regs.abort_count.settled(n)) return "ABORT_COUNT";
+      foreach (regs.held_from[i])
+        if (!regs.held_sure[i] || regs.held_to[i] == FOREVER) return "a hold that is not resolved";
+      for (int p = 0; p < PIXELS; p++) begin
+        if (!regs.pixel_status[p].settled(n)) return $sformatf("STATUS of pixel %0d", p);
+        if (!regs.triggers[p].settled(n)) return $sformatf("TRIGGERS of pixel %0d", p);
+        if (!regs.last_time[p].settled(n)) return $sformatf("LAST_TIME of pixel %0d", p);
+      end
+      return "";
+    endfunction
+
+    // Each resolved hold counts its waiting cycles plus one fixed offset, taken from the first read.
+    // The offset stands for the design's choice at the two ends of a hold and must stay within one cycle.
+    function void check_dead_count(int n, bit [31:0] data);
+      int waited = 0;
+      int holds = regs.held_from.size();
+      int expected;
+      foreach (regs.held_from[i]) waited += regs.held_to[i] - regs.held_from[i];
+      if (holds > 0 && !dead_offset_known) begin
+        int spare = int'(data) - waited;
+        if (spare % holds != 0 || spare / holds < -1 || spare / holds > 1) begin
+          fail($sformatf("DEAD_COUNT %0d in cycle %0d after %0d holds of %0d waiting cycles in all, not one fixed offset of at most one cycle per hold",
+                         data, n, holds, waited));
+          return;
+        end
+        dead_offset = spare / holds;
+        dead_offset_known = 1;
+        note($sformatf("DEAD_COUNT per hold: cycles from the arming point to the next px_recharge%s",
+                       pick(dead_offset == 0, "", pick(dead_offset < 0, ", less one", ", plus one"))));
+      end
+      expected = waited + holds * dead_offset;
+      if (int'(data) != expected)
+        fail($sformatf("DEAD_COUNT %0d at rest in cycle %0d, expected %0d after %0d holds", data, n, expected, holds));
+    endfunction
+
     function void check_read(int w0, int w1, bit [15:0] addr, bit [31:0] data, register_file file);
       string expected;
+      if (at_rest && addr == ADDR_DEAD_COUNT && file == regs && !alternative.exists(addr)) begin
+        check_dead_count(w1, data);
+        return;
+      end
       if (alternative.exists(addr)) begin
         bit [31:0] other = alternative[addr];
         bit [31:0] old_value = is_mask(addr) ? mask_value(addr) : data;

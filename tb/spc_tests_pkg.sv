@@ -5,7 +5,7 @@
 package spc_tests_pkg;
   import spc_tb_pkg::*;
 
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS} ready_e;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS, READY_PULSES} ready_e;
 
   class spc_bench;
     virtual spc_bench_if bus;
@@ -20,6 +20,10 @@ package spc_tests_pkg;
     int ready_percent;
     int burst_length;
     bit burst_state;
+    int pulse_high;
+    int pulse_gap;
+    int pulse_left;
+    bit pulse_state;
     bit force_ready;
 
     // Background frames
@@ -37,6 +41,10 @@ package spc_tests_pkg;
       ready_percent = 50;
       burst_length = 20;
       burst_state = 1;
+      pulse_high = 1;
+      pulse_gap = 6;
+      pulse_left = 0;
+      pulse_state = 0;
       force_ready = 0;
       pump_on = 0;
       pump_done = 1;
@@ -49,6 +57,14 @@ package spc_tests_pkg;
         READY_HIGH: return 1;
         READY_LOW: return 0;
         READY_RANDOM: return random.chance(ready_percent);
+        READY_PULSES: begin
+          if (pulse_left == 0) begin
+            pulse_state = !pulse_state;
+            pulse_left = pulse_state ? random.range(1, pulse_high) : random.range(1, pulse_gap);
+          end
+          pulse_left--;
+          return pulse_state;
+        end
         default: begin
           if (random.below(burst_length) == 0) burst_state = !burst_state;
           return burst_state;
@@ -122,6 +138,43 @@ package spc_tests_pkg;
       end
       step(4);
       force_ready = 0;
+    endtask
+
+    function int stray_total();
+      int sum = 0;
+      for (int p = 0; p < PIXELS; p++) sum += array[p].stray_count;
+      return sum;
+    endfunction
+
+    // Row beats outside the readout on every pixel
+    function void stray_rows(int percent, bit edges);
+      for (int p = 0; p < PIXELS; p++) begin
+        array[p].stray_percent = percent;
+        array[p].stray_edges = edges;
+      end
+    endfunction
+
+    // Read STATUS, the counters and every partition's status words where each has one certain value
+    task check_at_rest(string where);
+      bit [15:0] words[$] = '{ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_EVENT_COUNT, ADDR_ABORT_COUNT, ADDR_DEAD_COUNT};
+      drain();
+      if (model.regs.run) begin
+        force_ready = 1;
+        wait_armed_now();
+        force_ready = 0;
+      end
+      while (model.die != DIE_ARMED && model.die != DIE_STOPPED) step(1);
+      step(8);
+      for (int p = 0; p < PIXELS; p++)
+        for (int w = 1; w < 4; w++) words.push_back(pixel_addr(p, w));
+      note($sformatf("%s: status and counters at rest, die %s", where, die_name(model.die)));
+      foreach (words[i]) begin
+        string why = model.unsettled(bus.cycle);
+        if (why != "") fail($sformatf("bench read %04h at rest in cycle %0d while %s", words[i], bus.cycle, why));
+        model.at_rest = 1;
+        host.look(words[i]);
+        model.at_rest = 0;
+      end
     endtask
 
     // Photons
@@ -341,6 +394,17 @@ package spc_tests_pkg;
       while (!pump_done) step(1);
     endtask
 
+    // Move every read-write register away from its reset value, keeping frames valid
+    task set_registers_away();
+      host.write(ADDR_TEMP_BAND, random.range(1, 3));
+      host.write(ADDR_COINC, random.range(8, 15));
+      host.write(ADDR_RECHARGE, random.range(17, 40));
+      for (int p = 0; p < PIXELS; p++) begin
+        config_pixel(p, random.range(9, 16), 1, 1, 1);
+        host.write(table_addr(p, random.below(8)), random.word());
+      end
+    endtask
+
     function realtime watchdog_ns(string name);
       if (name == "order") return 1.6e6;
       return 1.2e6;
@@ -457,6 +521,54 @@ package spc_tests_pkg;
       drain();
       host.look(ADDR_DEAD_COUNT);
       host.look(ADDR_ABORT_COUNT);
+      check_at_rest("stalls");
+
+      note("stalls: ev_ready low until the event FIFO and everything behind it are full");
+      ready_mode = READY_LOW;
+      begin
+        int frames = 0;
+        forever begin
+          int start = bus.cycle;
+          while (model.die != DIE_ARMED && bus.cycle - start < 800) step(1);
+          if (model.die != DIE_ARMED) break;
+          if (frames == 6) fail("stalls: the die is still armed after 6 frames with ev_ready low");
+          base = bus.cycle + 2;
+          for (int p = 0; p < PIXELS; p++) shoot(p, base, random.range(0, 127), density(), 12);
+          wait_cycle(base + 1);
+          settle();
+          frames++;
+        end
+        note($sformatf("stalls: held after %0d frames with %0d events waiting", frames, model.events.due.size()));
+        if (model.die != DIE_HELD) fail($sformatf("stalls: die %s with ev_ready low, expected held", die_name(model.die)));
+        if (model.events.due.size() < 2)
+          fail($sformatf("stalls: only %0d events waiting behind a stalled stream", model.events.due.size()));
+      end
+      step(400);
+      read_status_registers();
+
+      note("stalls: single-cycle ev_ready pulses");
+      ready_mode = READY_PULSES;
+      pulse_high = 1;
+      pulse_gap = 6;
+      for (int f = 0; f < 4; f++) begin
+        wait_armed(base);
+        for (int p = 0; p < PIXELS; p++) shoot(p, base, random.range(0, 127), density(), 12);
+        wait_cycle(base + 1);
+      end
+      settle();
+      while (model.events.due.size() > 1) step(1);
+
+      note("stalls: ev_ready in bursts");
+      pulse_high = 12;
+      pulse_gap = 24;
+      for (int f = 0; f < 4; f++) begin
+        wait_armed(base);
+        for (int p = 0; p < PIXELS; p++) shoot(p, base + random.below(2), random.range(0, 127), density(), 12);
+        wait_cycle(base + 2);
+      end
+      settle();
+      ready_mode = READY_HIGH;
+      check_at_rest("stalls after the full stall");
     endtask
 
     task test_registers();
@@ -484,6 +596,20 @@ package spc_tests_pkg;
           host.write(pixel_addr(p, w), random.word());
           host.look(pixel_addr(p, w));
         end
+
+      note("registers: every word of every partition window");
+      for (int p = 0; p < PIXELS; p++)
+        config_pixel(p, random.range(1, 16), random.range(1, 4), random.range(1, 4), random.range(1, 4));
+      for (int p = 0; p < PIXELS; p++)
+        for (int w = 1; w < 64; w++) host.write(pixel_addr(p, w), random.word());
+      for (int p = 0; p < PIXELS; p++)
+        for (int w = 0; w < 64; w++) host.look(pixel_addr(p, w));
+
+      note("registers: CONFIG read right after rst_n, before any write");
+      for (int p = 0; p < PIXELS; p++) host.write(pixel_addr(p, 0), 32'hFFFF_FFFF);
+      pulse_reset(1, 0);
+      for (int p = 0; p < PIXELS; p++) host.look(pixel_addr(p, 0));
+      read_all_registers();
 
       note("registers: read-only registers ignore writes");
       foreach (read_only[i]) begin
@@ -542,6 +668,7 @@ package spc_tests_pkg;
 
       note("registers: mask accesses during a readout wait for its end");
       stop_die();
+      check_at_rest("registers with RUN cleared");
       q = random.below(PIXELS);
       write_mask_set(0, 4'(1 << q), 80);
       start_die(4'(1 << q), 1);
@@ -557,6 +684,7 @@ package spc_tests_pkg;
       random_frame(100, 0, 0);
       settle();
       read_status_registers();
+      check_at_rest("registers");
     endtask
 
     task test_bands();
@@ -617,6 +745,7 @@ package spc_tests_pkg;
 
       note("bands: MASK_EN off and on again across a stop");
       stop_die();
+      check_at_rest("bands with RUN cleared");
       start_die(4'(1 << q), 0);
       random_frame(100, 0, 0);
       settle();
@@ -632,6 +761,8 @@ package spc_tests_pkg;
         '{'{1, 1, 1, 1}, '{8, 2, 1, 1}, '{16, 1, 3, 1}, '{8, 1, 1, 4}},
         '{'{16, 4, 4, 4}, '{1, 3, 2, 2}, '{8, 2, 2, 2}, '{16, 1, 1, 2}},
         '{'{8, 1, 2, 3}, '{16, 2, 1, 1}, '{1, 2, 2, 1}, '{5, 3, 1, 2}}};
+      note("validation: row beats with px_row_valid high outside every readout");
+      stray_rows(100, 1);
       for (int set = 0; set < 4; set++) begin
         note($sformatf("validation: thresholds and windows, set %0d", set));
         stop_die();
@@ -668,6 +799,7 @@ package spc_tests_pkg;
       settle();
       host.look(ADDR_ABORT_COUNT);
       host.look(ADDR_FRAME_COUNT);
+      check_at_rest("validation");
 
       note("validation: disabled pixels");
       stop_die();
@@ -700,6 +832,7 @@ package spc_tests_pkg;
       for (int p = 0; p < PIXELS; p++) shoot(p, bus.cycle + 4 + p, random.range(0, 127), 50, 6);
       step(60);
       host.look(ADDR_STATUS);
+      check_at_rest("validation after RUN was cleared");
       start_die(4'hF, 0);
 
       note("validation: RUN cleared during a frame");
@@ -712,6 +845,7 @@ package spc_tests_pkg;
       for (int p = 0; p < PIXELS; p++) shoot(p, bus.cycle + 4, random.range(0, 127), 50, 6);
       step(80);
       host.look(ADDR_STATUS);
+      check_at_rest("validation after RUN was cleared in a frame");
       start_die(4'hF, 0);
       random_frame(100, 1, 0);
     endtask
@@ -798,7 +932,8 @@ package spc_tests_pkg;
       int levels[16] = '{0, 1, SEGMENT - 1, SEGMENT, SEGMENT + 1, 2 * SEGMENT - 1, 2 * SEGMENT, 100 % BIN_CELLS,
                          4 * SEGMENT, 6 * SEGMENT - 1, 7 * SEGMENT - 1, 7 * SEGMENT, 7 * SEGMENT + 1,
                          BIN_CELLS - 1, BIN_CELLS, BIN_CELLS / 2};
-      note("saturation: all 4096 cells of every pixel, no mask");
+      note("saturation: all 4096 cells of every pixel, no mask, stray row beats next to each readout");
+      stray_rows(15, 1);
       start_die(4'hF, 0);
       for (int f = 0; f < 2; f++) begin
         wait_armed(base);
@@ -841,12 +976,16 @@ package spc_tests_pkg;
       end
       ready_mode = READY_HIGH;
 
+      note("reset_core: registers away from their reset values");
+      set_registers_away();
+
       note("reset_core: rst_n during a validation window");
       start_die(4'hF, 0);
       wait_armed(base);
       for (int p = 0; p < PIXELS; p++) shoot(p, base, random.range(0, 127), density(), 10);
       wait_cycle(base + 6);
       pulse_reset(1, 0);
+      for (int p = 0; p < PIXELS; p++) host.look(pixel_addr(p, 0));
       host.look(ADDR_CTRL);
       read_all_registers();
       foreach (kept[i]) host.look(kept[i]);
@@ -978,6 +1117,71 @@ package spc_tests_pkg;
       start_die(4'hF, 0);
       for (int f = 0; f < 4; f++) random_frame(100, 3, 20);
       drain();
+
+      note("reset_both: test_mode high while frames run");
+      bus.test_mode = 1;
+      for (int f = 0; f < 2; f++) random_frame(100, 3, 0);
+      stop_die();
+      set_registers_away();
+      start_die(4'hF, 0);
+      for (int f = 0; f < 2; f++) random_frame(100, 3, 0);
+
+      note("reset_both: rst_n with test_mode high during a frame and a transfer");
+      wait_armed(base);
+      for (int p = 0; p < PIXELS; p++) shoot(p, base, random.range(0, 127), density(), 10);
+      wait_cycle(base + 4);
+      transfer_with_reset(1, 0, 1, ADDR_COINC, random.word(), random.range(0, 12));
+      for (int p = 0; p < PIXELS; p++) host.look(pixel_addr(p, 0));
+      read_all_registers();
+
+      note("reset_both: frames with test_mode high, the time base counting from the pin's release");
+      start_die(4'hF, 0);
+      for (int f = 0; f < 3; f++) random_frame(100, 3, 0);
+      host.look(ADDR_TIME);
+      check_at_rest("reset_both with test_mode high");
+      for (int p = 0; p < PIXELS; p++) host.look(pixel_addr(p, 3));
+
+      note("reset_both: rst_n with test_mode high and no transfer, then an access in the first reg_clk cycle");
+      random_frame(100, 0, 0);
+      step(random.range(20, 60));
+      pulse_reset(1, 0);
+      host.look(ADDR_TIME);
+      start_die(4'hF, 0);
+      random_frame(100, 3, 0);
+
+      note("reset_both: reg_rst_n with test_mode high during transfers while frames run");
+      pump_on = 1;
+      fork
+        pump();
+      join_none
+      for (int d = 0; d < 24; d += 4) begin
+        transfer_with_reset(0, 1, d % 8 == 0, ADDR_TEMP_BAND, random.word(), d);
+        host.look(ADDR_TEMP_BAND);
+      end
+      pulse_reset(0, 1);
+      host.look(ADDR_FRAME_COUNT);
+      stop_pump();
+      check_at_rest("reset_both after reg_rst_n with test_mode high");
+
+      note("reset_both: test_mode low again inside a reset of both domains");
+      stop_die();
+      set_registers_away();
+      start_die(4'hF, 0);
+      random_frame(100, 3, 0);
+      @(posedge bus.clk);
+      #3;
+      bus.rst_n = 0;
+      bus.reg_rst_n = 0;
+      #80;
+      bus.test_mode = 0;
+      #80;
+      bus.rst_n = 1;
+      bus.reg_rst_n = 1;
+      for (int p = 0; p < PIXELS; p++) host.look(pixel_addr(p, 0));
+      read_all_registers();
+      start_die(4'hF, 0);
+      for (int f = 0; f < 3; f++) random_frame(100, 3, 20);
+      if (model.test_mode_resets < 2) fail($sformatf("reset_both: %0d core resets released with test_mode high", model.test_mode_resets));
     endtask
 
     task random_config(bit [3:0] masked_pixels);
@@ -991,6 +1195,12 @@ package spc_tests_pkg;
         if (random.chance(20)) host.write(table_addr(p, random.below(8)), {16'(random.range(0, 700)), 16'(random.below(65536))});
       end
       if (mask_en) host.write(ADDR_TEMP_BAND, 0);
+      case (random.below(4))
+        0: stray_rows(0, 0);
+        1: stray_rows(0, 1);
+        2: stray_rows(random.range(5, 40), random.chance(50));
+        default: stray_rows(100, 0);
+      endcase
       start_die(pixel_en, mask_en);
     endtask
 
@@ -999,6 +1209,7 @@ package spc_tests_pkg;
       bit [3:0] masked_pixels = seed % 2 ? 4'b0011 : 4'b1100;
       note($sformatf("random: writing mask set 0 of pixels %b", masked_pixels));
       write_mask_set(0, masked_pixels, 60);
+      stray_rows(20, 1);
       start_die(4'hF, 0);
       for (int s = 0; s < 160; s++) begin
         int choice = random.below(100);
@@ -1006,9 +1217,14 @@ package spc_tests_pkg;
         if (choice < 50) begin
           random_frame(85, random.below(8), 30);
         end else if (choice < 58) begin
-          ready_mode = ready_e'(random.chance(50) ? READY_RANDOM : (random.chance(50) ? READY_BURSTS : READY_HIGH));
+          ready_e modes[4] = '{READY_RANDOM, READY_BURSTS, READY_PULSES, READY_HIGH};
+          ready_mode = modes[random.below(4)];
           ready_percent = random.range(10, 90);
           burst_length = random.range(3, 80);
+          pulse_high = random.range(1, 16);
+          pulse_gap = random.range(1, 30);
+        end else if (choice < 61) begin
+          check_at_rest($sformatf("random step %0d", s));
         end else if (choice < 68) begin
           bit [15:0] picks[$] = '{ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_EVENT_COUNT, ADDR_ABORT_COUNT, ADDR_DEAD_COUNT,
                                   ADDR_TIME, ADDR_CTRL, ADDR_COINC, pixel_addr(random.below(4), random.below(4))};
@@ -1073,9 +1289,11 @@ package spc_tests_pkg;
       endcase
       drain();
       read_status_registers();
+      check_at_rest(test_name);
       note($sformatf("%0d frames, %0d events, %0d beats, %0d register transfers, %0d holds, %0d mask accesses in readouts",
                      model.frames_seen, model.events.events_taken, model.events.beats_taken, model.access_count,
                      model.holds_seen, model.mask_waits));
+      note($sformatf("%0d stray row beats, %0d core resets with test_mode high", stray_total(), model.test_mode_resets));
       if (!failed) $display("BENCH PASS");
       $finish;
     endtask
