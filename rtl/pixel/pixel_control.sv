@@ -22,6 +22,7 @@ module pixel_control (
   output logic px_recharge,
   output logic accept,
   output logic accumulate,
+  output logic row_window,
   output logic results_done,
   output logic timestamp_enable,
   output logic readout_enable,
@@ -30,6 +31,8 @@ module pixel_control (
 
   localparam logic [5:0] FIRST_PAIR_CYCLE = 6'd7;
   localparam logic [5:0] LAST_PAIR_CYCLE = 6'd38;
+  localparam logic [5:0] FIRST_ROW_CYCLE = 6'd2;
+  localparam logic [5:0] LAST_ROW_CYCLE = 6'd33;
 
   logic       decision_abort;
   logic       abort_next;
@@ -78,6 +81,9 @@ module pixel_control (
   end
 
   assign accumulate = read_cycle >= FIRST_PAIR_CYCLE;
+
+  // Take row beats only in the array's cadence, pins X + 2 to X + 33
+  assign row_window = read_cycle >= FIRST_ROW_CYCLE && read_cycle <= LAST_ROW_CYCLE;
   assign results_done = read_cycle == LAST_PAIR_CYCLE;
 
   // Clock enables, each gating the edge at the end of its cycle

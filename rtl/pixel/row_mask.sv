@@ -5,6 +5,7 @@ module row_mask (
   input  logic         rst_n,
   input  logic [127:0] px_row,
   input  logic         px_row_valid,
+  input  logic         row_window,
   input  logic [127:0] mask_bits,
   output logic [127:0] masked_row,
   output logic         masked_valid
@@ -26,7 +27,7 @@ module row_mask (
       row_valid <= 1'b0;
       masked_valid <= 1'b0;
     end else begin
-      row_valid <= px_row_valid;
+      row_valid <= px_row_valid && row_window;
       masked_valid <= row_valid;
     end
   end

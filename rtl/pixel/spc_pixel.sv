@@ -72,6 +72,7 @@ module spc_pixel
 
   logic         accept;
   logic         accumulate;
+  logic         row_window;
   logic         results_done;
   logic [127:0] masked_row;
   logic         masked_valid;
@@ -180,6 +181,7 @@ module spc_pixel
     .rst_n        (rst_sync_n),
     .px_row       (px_row),
     .px_row_valid (px_row_valid),
+    .row_window   (row_window),
     .mask_bits    (mask_bits),
     .masked_row   (masked_row),
     .masked_valid (masked_valid)
@@ -273,6 +275,7 @@ module spc_pixel
     .px_recharge      (px_recharge),
     .accept           (accept),
     .accumulate       (accumulate),
+    .row_window       (row_window),
     .results_done     (results_done),
     .timestamp_enable (timestamp_enable),
     .readout_enable   (readout_enable),
@@ -283,7 +286,7 @@ module spc_pixel
   mask_to_popcount : assert property (
     @(posedge clk) disable iff (!rst_sync_n)
     $past(rst_sync_n, 2) && $past(readout_enable) && $past(readout_enable, 2) |->
-      masked_row == ($past(px_row, 2) & ~$past(mask_bits, 2) & {128{$past(px_row_valid, 2)}})
+      masked_row == ($past(px_row, 2) & ~$past(mask_bits, 2) & {128{$past(px_row_valid && row_window, 2)}})
   );
 
 endmodule
