@@ -50,3 +50,27 @@ ci:
 	if [ -n "$$failures" ]; then echo "ci: failed steps:$$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# Whole sign-off: both levels from the RTL to GDS, the sign-off command at each level, then the own checks
+.PHONY: signoff signoff-pixel signoff-top
+signoff-pixel:
+	$(MAKE) --no-print-directory pixel-route pixel-views pixel-picture
+	$(SIGNOFF) run signoff/spc_pixel.toml -j $(THREADS)
+
+signoff-top:
+	$(MAKE) --no-print-directory top-gds top-picture
+	$(SIGNOFF) run signoff/spc_top.toml -j $(THREADS)
+
+SIGNOFF_STEPS := signoff-pixel signoff-top pixel-check-floorplan-routed check-channels check-flat-timing \
+  check-ir-split check-reset-x check-scan check-idle-power
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "signoff: failed steps:$$failures"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
