@@ -1,0 +1,83 @@
+# Top level port budgets and exceptions
+
+# Loads and uncertainty
+set_load 0.020 [all_outputs]
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Mask SRAMs have a typical view only, so they take 10% on their own arcs.
+set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Data slew
+# The SRAM Liberty limits its address and mask pins to 0.04 ns, below what any
+# cell drives. The flow reads a copy without that limit, and this data-path
+# limit binds at those pins instead.
+set_max_transition -data_path 0.75 [get_clocks {clk reg_clk}]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set at_clk [at_mean_arrival clk]
+set at_reg_clk [at_mean_arrival reg_clk]
+
+# Pixel array
+set array_inputs [get_ports {px*_col[*] px*_row[*] px*_row_valid px*_tdc[*]}]
+set array_outputs [get_ports {px*_abort px*_recharge px*_read}]
+set_input_delay {*}$at_clk -max 4.8 $array_inputs
+set_input_delay {*}$at_clk -min 0.0 $array_inputs
+set_output_delay {*}$at_clk -max 5.4 $array_outputs
+set_output_delay {*}$at_clk -min 0.0 $array_outputs
+
+# Event stream
+set_input_delay {*}$at_clk -max 6.0 [get_ports ev_ready]
+set_input_delay {*}$at_clk -min 0.0 [get_ports ev_ready]
+set_output_delay {*}$at_clk -max 6.0 [get_ports {ev_data[*] ev_valid}]
+set_output_delay {*}$at_clk -min 0.0 [get_ports {ev_data[*] ev_valid}]
+
+# Register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$at_reg_clk -max 16.0 $register_inputs
+set_input_delay {*}$at_reg_clk -min 0.0 $register_inputs
+set_output_delay {*}$at_reg_clk -max 16.0 $register_outputs
+set_output_delay {*}$at_reg_clk -min 0.0 $register_outputs
+
+# Test ports
+# Chain 3 of the top runs on reg_clk, the other nineteen chains on clk.
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  if {$chain == 3} continue
+  lappend clk_scan_inputs "scan_in\[$chain\]"
+  lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$at_clk -max 6.0 [get_ports [concat $clk_scan_inputs test_mode scan_en]]
+set_input_delay {*}$at_clk -min 0.0 [get_ports [concat $clk_scan_inputs test_mode scan_en]]
+set_output_delay {*}$at_clk -max 6.0 [get_ports $clk_scan_outputs]
+set_output_delay {*}$at_clk -min 0.0 [get_ports $clk_scan_outputs]
+set_input_delay {*}$at_reg_clk -max 16.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$at_reg_clk -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$at_reg_clk -max 16.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$at_reg_clk -min 0.0 [get_ports {scan_out[3]}]
+
+# Resets
+# rst_n and reg_rst_n are asserted asynchronously and released through the
+# reset synchronizers (in test mode straight from the pins). Bound their spread
+# to 8 ns and drop the hold check, which has no clock to refer to.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Crossings between clk and reg_clk
+# The two clocks are asynchronous. Every crossing is a two-flop synchronizer or
+# a register held stable until a synchronized request or acknowledge has
+# passed, which takes at least two cycles of the receiving clock. Bound each
+# crossing to one clk period and drop its hold check.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,70 @@
+# Top level flow settings
+
+# Floorplan
+set die_width 3840.0
+set die_height 1280.0
+set core_margin 10.0
+set north_band 30.0
+set pixel_cell spc_pixel
+set pixel_channel 20.0
+set sram_cell sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_row_y 50.0
+set sram_channel 60.0
+set sram_centre_channel 200.0
+set macro_halo 2.0
+set tap_distance 14.0
+
+# Pins
+set pin_layer met2
+set pin_length 1.0
+set south_pin_tracks 2
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_spacing 2.4
+set strap4_pitch_target 45.0
+set strap5_width 6.0
+set strap5_pitch 54.4
+set sram_strap_width 10.0
+set band_strap_width 6.0
+set south_strap_width 10.0
+
+# Placement
+set place_density 0.55
+set sram_pin_buffer sky130_fd_sc_hd__buf_4
+set sram_buffer_gap 4.0
+set repair_margin 30
+
+# Clock tree
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set trunk_buffers 2
+set trunk_first 20.0
+set clock_cluster_size 24
+set clock_cluster_diameter 60.0
+set sram_spine_gap 8.0
+set sram_leaf_gap 4.0
+set hold_margin 0.1
+
+# Routing
+set signal_layers met1-met5
+set clock_layers met3-met5
+set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.2 met5 0.2}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set route_iterations 64
+set route_repair_margin 10
+set route_repair_rounds 3
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Scan
+set scan_plain_flop {__df}
+set scan_twin_flop {__sdf}
+set scan_data_input D
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_output_pin Q
+set scan_port_buffer {sky130_fd_sc_hd__buf_2 A X}
+set scan_serpentine_bin 10.0
+set scan_clk_chains {0 1 2}
+set scan_reg_clk_chains {3}
