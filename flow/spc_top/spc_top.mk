@@ -155,7 +155,7 @@ top-picture: $(TOP_PICTURE)
 # Early sign-off on the placed DEF
 TOP_SIGNOFF ?= signoff/spc_top.toml
 top-early: $(TOP)/6_detail_place.odb
-	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF) -j $(THREADS)
+	$(PIN) signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF) -j $(THREADS)
 
 top-clean:
 	rm -rf $(TOP)/sums $(TOP)/synth $(TOP)/views $(TOP)/*.odb $(TOP)/*.def $(TOP)/logs $(TOP)/reports $(TOP_FINAL)
