@@ -8,4 +8,6 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# Bound the resets for the test cycle
+set reset_bound 20.0
 source constraints/spc_top_ports.sdc

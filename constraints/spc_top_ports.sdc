@@ -67,9 +67,15 @@ set_output_delay {*}$at_reg_clk -min 0.0 [get_ports {scan_out[3]}]
 
 # Resets
 # rst_n and reg_rst_n are asserted asynchronously and released through the
-# reset synchronizers (in test mode straight from the pins). Bound their spread
-# to 8 ns and drop the hold check, which has no clock to refer to.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# reset synchronizers, so bound their spread to 8 ns and drop the hold check,
+# which has no clock to refer to. In the test modes they bypass the
+# synchronizers and reach every flop of the top and the partitions from the
+# pin. The tester moves them only between 50-ns test cycles, so the test modes
+# set reset_bound to 20 ns, which leaves the pin 30 ns of its cycle.
+if {![info exists reset_bound]} {
+  set reset_bound 8.0
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Crossings between clk and reg_clk

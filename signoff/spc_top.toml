@@ -69,3 +69,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched after placement"
+
+# Feed points at both ends of every met5 strap, on the west and east edges
+[power]
+sources.VPWR = [["met5", 5.000, 26.190], ["met5", 3835.000, 26.190], ["met5", 5.000, 59.760], ["met5", 3835.000, 59.760], ["met5", 5.000, 520.020], ["met5", 3835.000, 520.020], ["met5", 3.000, 550.280], ["met5", 3837.000, 550.280], ["met5", 3.000, 604.680], ["met5", 3837.000, 604.680], ["met5", 3.000, 659.080], ["met5", 3837.000, 659.080], ["met5", 3.000, 713.480], ["met5", 3837.000, 713.480], ["met5", 3.000, 767.880], ["met5", 3837.000, 767.880], ["met5", 3.000, 822.280], ["met5", 3837.000, 822.280], ["met5", 3.000, 876.680], ["met5", 3837.000, 876.680], ["met5", 3.000, 931.080], ["met5", 3837.000, 931.080], ["met5", 3.000, 985.480], ["met5", 3837.000, 985.480], ["met5", 3.000, 1039.880], ["met5", 3837.000, 1039.880], ["met5", 3.000, 1094.280], ["met5", 3837.000, 1094.280], ["met5", 3.000, 1148.680], ["met5", 3837.000, 1148.680], ["met5", 3.000, 1203.080], ["met5", 3837.000, 1203.080], ["met5", 3.000, 1245.080], ["met5", 3837.000, 1245.080]]
+sources.VGND = [["met5", 5.000, 48.100], ["met5", 3835.000, 48.100], ["met5", 5.000, 531.680], ["met5", 3835.000, 531.680], ["met5", 3.000, 577.480], ["met5", 3837.000, 577.480], ["met5", 3.000, 631.880], ["met5", 3837.000, 631.880], ["met5", 3.000, 686.280], ["met5", 3837.000, 686.280], ["met5", 3.000, 740.680], ["met5", 3837.000, 740.680], ["met5", 3.000, 795.080], ["met5", 3837.000, 795.080], ["met5", 3.000, 849.480], ["met5", 3837.000, 849.480], ["met5", 3.000, 903.880], ["met5", 3837.000, 903.880], ["met5", 3.000, 958.280], ["met5", 3837.000, 958.280], ["met5", 3.000, 1012.680], ["met5", 3837.000, 1012.680], ["met5", 3.000, 1067.080], ["met5", 3837.000, 1067.080], ["met5", 3.000, 1121.480], ["met5", 3837.000, 1121.480], ["met5", 3.000, 1175.880], ["met5", 3837.000, 1175.880], ["met5", 3.000, 1230.280], ["met5", 3837.000, 1230.280], ["met5", 3.000, 1260.040], ["met5", 3837.000, 1260.040]]
+
+# Resets and crossings between clk and reg_clk
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["capture", "shift"]
+reason = "in the test modes the resets bypass their synchronizers so that the tester drives them, and it moves them only between test cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "the register port reset is asserted asynchronously and released through its reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_flag", "u_register_port.ack_flag"]
+reason = "request and acknowledge flags of the four-phase handshake, each into a bit_sync of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.reg_ready", "u_register_port.ready_delay[4]"]
+reason = "each domain's ready flag, cleared by its own reset, into a bit_sync of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_address", "u_register_port.hold_write", "u_register_port.hold_write_data", "u_register_port.read_hold"]
+reason = "request and read data are held from before the synchronized request or acknowledge that enables their capture until the handshake ends"
