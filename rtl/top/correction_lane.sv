@@ -529,24 +529,24 @@ module correction_lane
   end
 
   // Beat rules
-  skid_no_overflow: assert property (@(posedge clk)
+  skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     beat_valid |-> skid_count < 4'(SKID_DEPTH) || pop);
 
-  summary0_upper_zero: assert property (@(posedge clk)
+  summary0_upper_zero: assert property (@(posedge clk) disable iff (!rst_n)
     beat_valid && received_beats == RECEIVED_WIDTH'(0) |-> beat_data[BEAT_BITS-1:37] == '0);
 
-  summary1_upper_zero: assert property (@(posedge clk)
+  summary1_upper_zero: assert property (@(posedge clk) disable iff (!rst_n)
     beat_valid && received_beats == RECEIVED_WIDTH'(1) |-> beat_data[BEAT_BITS-1:36] == '0);
 
   if (BEAT_BITS < 64) begin : g_unused_zero
-    beat_upper_zero: assert property (@(posedge clk)
+    beat_upper_zero: assert property (@(posedge clk) disable iff (!rst_n)
       res_valid |-> res_data[63:BEAT_BITS] == '0);
   end
 
-  bin_within_cells: assert property (@(posedge clk)
+  bin_within_cells: assert property (@(posedge clk) disable iff (!rst_n)
     bin_valid |-> bin_value <= BIN_WIDTH'(BIN_CELLS));
 
-  release_of_complete_record: assert property (@(posedge clk)
+  release_of_complete_record: assert property (@(posedge clk) disable iff (!rst_n)
     record_release |-> record_valid);
 
 endmodule

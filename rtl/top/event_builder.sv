@@ -198,12 +198,12 @@ module event_builder
   end
 
   // Description rules
-  pixel_count_matches: assert property (@(posedge clk)
+  pixel_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
     take |-> 3'(frame_accepted[0]) + 3'(frame_accepted[1]) + 3'(frame_accepted[2])
              + 3'(frame_accepted[3]) == frame_pixel_count);
 
   for (genvar position = 0; position < 4; position++) begin : g_order_rule
-    order_pixel_accepted: assert property (@(posedge clk)
+    order_pixel_accepted: assert property (@(posedge clk) disable iff (!rst_n)
       take && frame_pixel_count > 3'(position) |-> frame_accepted[frame_order[position]]);
   end
 

@@ -113,7 +113,7 @@ module event_fifo (
   end
 
   // FIFO rules
-  store_no_overflow: assert property (@(posedge clk)
+  store_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     write |-> store_count < 4'(STORE_DEPTH) || refill);
 
 endmodule

@@ -165,16 +165,16 @@ module timestamp_sorter (
   assign busy = insert != 4'd0 || pending != 4'd0 || candidate_valid;
 
   // List rules
-  list_not_full: assert property (@(posedge clk)
+  list_not_full: assert property (@(posedge clk) disable iff (!rst_n)
     candidate_valid && !frame_start |-> !entry_valid[3]);
 
   for (genvar entry = 1; entry < 4; entry++) begin : g_fill
-    list_filled_in_order: assert property (@(posedge clk)
+    list_filled_in_order: assert property (@(posedge clk) disable iff (!rst_n)
       entry_valid[entry] |-> entry_valid[entry - 1]);
   end
 
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_stable
-    timestamp_held: assert property (@(posedge clk)
+    timestamp_held: assert property (@(posedge clk) disable iff (!rst_n)
       pending[pixel] |-> $stable(timestamp[pixel]));
   end
 
