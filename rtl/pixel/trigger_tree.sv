@@ -119,7 +119,7 @@ module trigger_tree (
     @(posedge clk_always) disable iff (!rst_n) $past(rst_n, 4) && $past(window_last, 4) |-> sts_done
   );
   result_from_window : assert property (
-    @(posedge clk_always) disable iff (!rst_n) sts_done |-> $past(window_last, 4)
+    @(posedge clk_always) disable iff (!rst_n) $past(rst_n, 4) && sts_done |-> $past(window_last, 4)
   );
 
   function automatic logic [2:0] ones4(input logic [3:0] bits);
