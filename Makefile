@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tools/checks_tools.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include scripts/clocks.mk
 -include flow/spc_pixel/spc_pixel.mk
 -include flow/spc_top/spc_top.mk
 
@@ -20,7 +21,7 @@ help:
 
 # Sign-off groups that CI runs, each in its own output folder
 SIGNOFF := signoff
-SIGNOFF_CI_GROUPS := lock,design,bench,mutants
+SIGNOFF_CI_GROUPS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-pixel-function ci-top-function ci-pixel-early ci-top-early
 ci-pixel-function:
@@ -62,7 +63,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/spc_top.toml -j $(THREADS)
 
 SIGNOFF_STEPS := signoff-pixel signoff-top pixel-check-floorplan-routed check-channels check-flat-timing \
-  check-ir-split check-reset-x check-scan check-idle-power
+  check-ir-split check-reset-x check-scan check-idle-power check-clock-branches
 
 signoff:
 	@passed=0; failed=0; failures=""; \

@@ -23,8 +23,8 @@ the finding.
        chance and both supplies stay open.
      - Four met5 straps along the SRAM row, edge-aligned on the four ring bars and about 10 um
        wide, joined to the channel met4 straps. Fallback: an unrotated row and a wider die.
-     - Top grid check at placement (CI's unconnected-supply check), then sign-off macros, grid
-       and ir on the routed top
+     - Grid stage checks and sign-off macros, grid and ir of the routed top (run
+       ``spc_top-signoff-1``)
    * - R2
      - high
      - The event summary needs 73 to 78 bits (pixel, timestamp, total, two moments), so one
@@ -67,20 +67,23 @@ the finding.
      - Gated branches carry one clock-gate delay that the always-on branch lacks, so always-on
        port registers sit about 0.3 ns early and hold across the boundary is at risk.
      - The always-on branch gets the same clock gate with its enable tied high.
-     - Sign-off clocks check at both levels, flat hold at ff over all four placements
+     - Sign-off clocks check at both levels (port registers within 66 ps of the mean in the
+       partition), flat hold at ff over all four placements (run ``flat-2``)
    * - R9
      - medium
      - The SRAM's ``dout`` pins allow 27.6 fF, and a capture register at the channel mouth is
        up to 52 fF away.
      - One buffer per data output within 150 um of its pin, allowed inside the channel
        blockage.
-     - Top sign-off electrical, half-cycle read slack at ss in the placed top
+     - Top sign-off electrical (run ``spc_top-signoff-1``), SRAM read slack at ss in
+       ``spc_top-route-1``
    * - R10
      - medium
      - An 880 x 400 um partition lands above the 50% utilization target after taps, tree and
        repair.
      - First plan 880 x 460 um, then the height is set from trial synthesis.
-     - Utilization on the placed and routed partition
+     - Height derived in ``spc_pixel-floorplan-1`` and ``-2``, 49.8% on the routed partition
+       (``check-channels``)
    * - S1
      - high
      - A cell that fires while the die is held disarmed stops the TDC, and nothing recharges the

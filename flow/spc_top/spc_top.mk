@@ -152,6 +152,17 @@ $(TOP_PICTURE): $(TOP)/9_final.odb flow/spc_top/picture.tcl
 top-picture: $(TOP_PICTURE)
 .PHONY: top-gds top-picture
 
+# Small picture for the README, from the same script
+doc/images/spc_top.png: $(TOP)/9_final.odb flow/spc_top/picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) TOP_SRAM_LEF=$(TOP_SRAM_LEF) \
+	  TOP_PIXEL_LEF=$(TOP_PIXEL_RUN_LEF) PICTURE_DEF=$(TOP_FINAL)/spc_top.def PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=800 \
+	  $(PIN) openroad -no_splash -exit flow/spc_top/picture.tcl
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+readme-picture: doc/images/spc_top.png
+.PHONY: readme-picture
+
 # Early sign-off on the placed DEF
 TOP_SIGNOFF ?= signoff/spc_top.toml
 top-early: $(TOP)/6_detail_place.odb

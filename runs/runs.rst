@@ -1,0 +1,101 @@
+Run table
+=========
+
+Each row is one run that decided something. Its record is the ``.rst`` file of the same name in
+this folder. WNS and TNS are setup at ss_100C_1v60 and hold is at ff_n40C_1v95, both in the
+functional mode. Overflow is global-route overflow against the real track capacity, and DRC counts
+the router's and, where sign-off ran, the kit deck's markers. A dash means that the run did not
+reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 10 8 10 10 8 14
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - spc_pixel-floorplan-1
+     - trial tree
+     - +0.38
+     - 0
+     - met
+     - --
+     - --
+     - 52,313 (16 bins)
+   * - spc_pixel-place-1
+     - detailed placement (failed, then fixed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - spc_pixel-floorplan-2
+     - routed
+     - +0.95
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 76,209
+   * - spc_pixel-ci-1
+     - placed (CI checks)
+     - +0.94
+     - 0
+     - --
+     - --
+     - --
+     - 74,142
+   * - spc_pixel-equiv-1
+     - placed (equivalence)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - spc_top-place-1
+     - placed
+     - -0.87, then +0.41 on top paths
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - spc_top-cts-1
+     - clock tree
+     - +0.98
+     - 0
+     - +0.10
+     - --
+     - --
+     - --
+   * - spc_top-route-1
+     - routed
+     - +0.52
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 587,367
+   * - flat-1
+     - flat timing of both levels
+     - +0.68 (func), -0.63 (capture, shift)
+     - -66.3 (test modes)
+     - +0.077
+     - --
+     - --
+     - --
+   * - spc_pixel-signoff-1
+     - whole sign-off
+     - +0.356
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 76,158

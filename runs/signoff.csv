@@ -1,0 +1,36 @@
+name,figure,value
+spc_pixel,bench_cycles_per_event,64
+spc_pixel,bench_idle_end_ns,273974
+spc_pixel,bench_idle_start_ns,249974
+spc_pixel,bench_load_end_ns,249950
+spc_pixel,bench_load_start_ns,164423
+spc_pixel,cell_area_um2,76158
+spc_pixel,core_area_um2,158523
+spc_pixel,die_area_um2,169946
+spc_pixel,excepted_endpoints,0
+spc_pixel,exceptions,6
+spc_pixel,hold_slack_ns,0.08267
+spc_pixel,period_ns,12
+spc_pixel,power_mw,2.05072
+spc_pixel,setup_slack_ns,0.35598
+spc_pixel,synth_cells,4362
+spc_pixel,timed_endpoints,10161
+spc_pixel,wire_length_um,225878
+spc_top,bench_cycles_per_event,64
+spc_top,bench_idle_end_ns,273974
+spc_top,bench_idle_start_ns,249974
+spc_top,bench_load_end_ns,249950
+spc_top,bench_load_start_ns,164423
+spc_top,cell_area_um2,582894
+spc_top,core_area_um2,4.80016e+06
+spc_top,die_area_um2,4.9152e+06
+spc_top,excepted_endpoints,8250
+spc_top,exceptions,12
+spc_top,hold_slack_ns,0.092316
+spc_top,max_delays_ns,40
+spc_top,period_ns,12
+spc_top,power_mw,65.0631
+spc_top,setup_slack_ns,1.39224
+spc_top,synth_cells,22249
+spc_top,timed_endpoints,84122
+spc_top,wire_length_um,3.35924e+06
