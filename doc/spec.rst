@@ -272,16 +272,19 @@ The die is 3840 x 1280 um (3.0:1, 4.92 mm2) with the core 10 um inside it.
 
 * North band: 30 um of top rows under the north edge, for the buffers on the 1,296 pixel
   ports.
-* Partitions: 880 um wide, in a row with 20-um channels along the north edge, at a 900-um
-  pitch from x = 130 um. The height is set from trial synthesis for 50% utilization on the
-  routed partition (see `Trial synthesis`_). Pixel pins are on the north edge in column order
-  and the pins to the top on the south edge, with ``clk`` at its centre.
+* Partitions: 880 x 193.12 um, in a row along the north edge under the north band
+  (y = 1044.48 to 1237.6 um). The pitch is 20 of the top's met4 strap pitches of 45.08 um, that
+  is 901.6 um, so the channels are 21.6 um wide (at most 25) and each holds one supply strap pair.
+  The row is centred on the die: x = 127.88, 1029.48, 1931.08 and 2832.68 um. Pixel pins are on
+  the north edge in column order and the pins to the top on the south edge, with ``clk`` at its
+  centre.
 * SRAM row: eight SRAMs rotated by 90 degrees, y = 50 to 530 um, the pair of pixel ``p`` under
   partition ``p``, 60-um channels between SRAMs and a 200-um channel at the centre. The row is
   8 x 397.5 + 6 x 60 + 200 = 3,740 um wide. The channels have soft placement blockages,
   except room for one buffer on each SRAM data output within 150 um of its pin, because the
   SRAM's Liberty allows only 27.6 fF on ``dout0`` and ``dout1``.
-* Middle band, y = 530 to 780 um: the top logic. Mask capture registers sit at the north mouth
+* Middle band, y = 530 to 1044 um: the top logic. The partitions came out lower than the plan's
+  460 um, and the outline is kept at 3:1, so this band is 515 um tall rather than 250. Mask capture registers sit at the north mouth
   of each SRAM channel, the sequencer and die validation at the centre under the partitions.
 * South edge, inside the central channel: ``ev_*``, ``reg_*``, clocks, resets and test ports.
 
@@ -330,5 +333,14 @@ cells rather than thousands. No function was added or removed to meet the estima
 ``NUM_BINS`` is set to 32, the count nearest the plan. The frame rate is unchanged: a 4-pixel
 event is 41 beats, within the 64-cycle frame, and each correction lane takes 32 cycles a frame.
 
-The partition height is derived from the measured area for 50% utilization on the routed
-partition (see the run records in ``runs/``).
+The partition height follows from the measured area for 50% utilization on the routed
+partition. Cells other than well taps need 76,209 um2 after the clock tree and repair, and taps
+cost 14.9 um2 per um of core height at the 880-um width, so the core needs
+76,209 / (0.5 x 869.86 - 14.9) = 181.4 um. That rounds up to 67 rows (182.24 um) and a die of
+67 x 2.72 + 2 x 5.44 = 193.12 um. The routed partition sits at 49.8%.
+
+The top's own logic synthesizes to 22,249 cells with 11,811 registers, above the planned 13,000.
+Most of the registers are fixed by the specification: the skid buffers (2,048 flops), the
+correction tables (1,024), the event FIFO (1,024), and at 32 bins the lanes' output and staging
+records, which keep the frame rate at 64 cycles. The whole die holds 39,667 cells against the
+planned 65,000.
