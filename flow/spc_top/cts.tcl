@@ -217,6 +217,40 @@ foreach nets $passes {
 }
 set_propagated_clock [all_clocks]
 
+# Balance the partition clock pins
+# The tap trees end the outer partitions' clk pins about 0.4 ns earlier at ss
+# than the inner ones, which sit among the top's registers and meet them, so
+# the outer partitions' registers ran ahead of the top registers they talk to.
+# Each early pin gets clock buffers in front of it, one a round, until it lies
+# within the tolerance of the latest pin as the tree built it. The target stays
+# fixed, so a buffer that overshoots does not pull the other pins along.
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set pixel_clk_pins [get_pins -of_objects [get_cells -filter "ref_name == $pixel_cell" *] -filter "lib_pin_name == clk"]
+estimate_parasitics -placement
+set arrivals [lmap pin $pixel_clk_pins { clock_pin_arrival $pin ss }]
+set balance_target [tcl::mathfunc::max {*}$arrivals]
+puts $report "balance target [format %.3f $balance_target] ns at ss"
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set delayed 0
+  foreach pin $pixel_clk_pins arrival $arrivals {
+    if {$balance_target - $arrival <= $clock_balance_tolerance} continue
+    set name [string map {/ _} [get_full_name $pin]]
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pin -buffer_name ${name}_balance -net_name ${name}_balance
+    incr delayed
+  }
+  puts $report "balance round $round: partition clk pins at ss [lmap value $arrivals { format %.3f $value }], $delayed delayed"
+  if {!$delayed} break
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [lmap pin $pixel_clk_pins { clock_pin_arrival $pin ss }]
+}
+
 # Time the ports against the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -43,6 +43,11 @@ set trunk_buffers 2
 set trunk_first 20.0
 set clock_cluster_size 24
 set clock_cluster_diameter 60.0
+# A clkbuf_2 in front of a partition clk pin adds 0.15 to 0.23 ns at ss, so a
+# pin within about half of that of the target is left alone.
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_tolerance 0.13
+set clock_balance_rounds 6
 set sram_spine_gap 8.0
 set sram_leaf_gap 4.0
 set hold_margin 0.1
