@@ -59,7 +59,7 @@ signoff-pixel:
 	$(SIGNOFF) run signoff/spc_pixel.toml -j $(THREADS)
 
 signoff-top:
-	$(MAKE) --no-print-directory top-gds top-picture
+	$(MAKE) --no-print-directory top-gds top-antennas top-picture
 	$(SIGNOFF) run signoff/spc_top.toml -j $(THREADS)
 
 SIGNOFF_STEPS := signoff-pixel signoff-top pixel-check-floorplan-routed check-channels check-flat-timing \

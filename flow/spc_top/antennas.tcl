@@ -9,4 +9,7 @@ read_def $::env(CHECK_DEF)
 # Check every net, the gates inside the macros by their LEF areas included
 set violations [check_antennas -report_file $::env(CHECK_REPORT)]
 puts "antennas: $violations nets over their ratio"
-if {$violations != 0} { error "antennas: see $::env(CHECK_REPORT)" }
+# A report for the ECO stage lists the violations and does not fail
+if {$violations != 0 && ![info exists ::env(CHECK_LIST_ONLY)]} {
+  error "antennas: see $::env(CHECK_REPORT)"
+}

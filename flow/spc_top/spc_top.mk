@@ -112,14 +112,34 @@ $(eval $(call top_stage,5,scan_stitch,$(TOP)/4_global_place.odb))
 $(eval $(call top_stage,6,detail_place,$(TOP)/5_scan_stitch.odb))
 $(eval $(call top_stage,7,cts,$(TOP)/6_detail_place.odb))
 $(eval $(call top_stage,8,route,$(TOP)/7_cts.odb))
-$(eval $(call top_stage,9,final,$(TOP)/8_route.odb))
+# Antenna ECO on the routed database, from the open checker's list of nets
+TOP_ECO_LIST := $(TOP)/reports/route_antennas_open.rpt
+$(TOP_ECO_LIST): $(TOP)/8_route.odb flow/spc_top/antennas.tcl
+	env KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) TOP_SRAM_LEF=$(TOP_SRAM_LEF) \
+	  TOP_PIXEL_LEF=$(TOP_PIXEL_RUN_LEF) CHECK_DEF=$(TOP)/8_route.def CHECK_REPORT=$@.partial CHECK_LIST_ONLY=1 \
+	  $(PIN) openroad -no_splash -exit flow/spc_top/antennas.tcl
+	mv $@.partial $@
+
+$(TOP)/sums/eco.sum: $(TOP)/8_route.odb $(TOP_ECO_LIST) $(TOP_VIEW_FILES) FORCE
+	$(call top_sum,$(TOP)/8_route.odb $(TOP_ECO_LIST) flow/spc_top/eco.tcl $(TOP_FLOW_FILES) $(TOP_VIEW_FILES) $(TOP_LIBS_SS) $(TOP_LIBS_FF))
+
+$(TOP)/9_eco.odb: $(TOP)/sums/eco.sum
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	set -o pipefail; $(TOP_ENV) ECO_ANTENNA_REPORT=$(TOP_ECO_LIST) STAGE_IN=$(TOP)/8_route.odb STAGE_OUT=$@.partial \
+	  $(PNR) flow/spc_top/eco.tcl 2>&1 | tee $(TOP)/logs/9_eco.log
+	mv $@.partial $@
+
+top-eco: $(TOP)/9_eco.odb
+.PHONY: top-eco
+
+$(eval $(call top_stage,10,final,$(TOP)/9_eco.odb))
 
 top-place: top-detail-place
 
 # Antenna check of the final layout by the open router's checker, which also
 # counts the gates inside the macros that the flow's own check passes over
 TOP_ANTENNAS := $(TOP)/reports/final_antennas_open.rpt
-$(TOP_ANTENNAS): $(TOP)/9_final.odb flow/spc_top/antennas.tcl
+$(TOP_ANTENNAS): $(TOP)/10_final.odb flow/spc_top/antennas.tcl
 	env KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) TOP_SRAM_LEF=$(TOP_SRAM_LEF) \
 	  TOP_PIXEL_LEF=$(TOP_PIXEL_RUN_LEF) CHECK_DEF=$(TOP_FINAL)/spc_top.def CHECK_REPORT=$@.partial \
 	  $(PIN) openroad -no_splash -exit flow/spc_top/antennas.tcl
@@ -132,7 +152,7 @@ top-antennas: $(TOP_ANTENNAS)
 PYTHON_EXE ?= python3
 PIXEL_GDS ?= $(BUILD)/spc_pixel/final/spc_pixel.gds
 TOP_GDS := $(TOP_FINAL)/spc_top.gds
-$(TOP_GDS): $(TOP)/9_final.odb flow/spc_top/gds.py $(PIXEL_GDS) $(TOP_VIEW_FILES)
+$(TOP_GDS): $(TOP)/10_final.odb flow/spc_top/gds.py $(PIXEL_GDS) $(TOP_VIEW_FILES)
 	env KIT_LYT=$(KIT_PLATFORM)/sky130hd.lyt MERGE_DEF=$(TOP_FINAL)/spc_top.def MERGE_OUT=$(TOP_FINAL)/spc_top_partial.gds \
 	  MERGE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_PIXEL_RUN_LEF)' \
 	  MERGE_GDS='$(KIT_PLATFORM)/gds/sky130_fd_sc_hd.gds $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds $(PIXEL_GDS)' \
@@ -143,7 +163,7 @@ top-gds: $(TOP_GDS)
 
 # Layout picture
 TOP_PICTURE := $(TOP_FINAL)/spc_top.png
-$(TOP_PICTURE): $(TOP)/9_final.odb flow/spc_top/picture.tcl
+$(TOP_PICTURE): $(TOP)/10_final.odb flow/spc_top/picture.tcl
 	env QT_QPA_PLATFORM=offscreen KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) TOP_SRAM_LEF=$(TOP_SRAM_LEF) \
 	  TOP_PIXEL_LEF=$(TOP_PIXEL_RUN_LEF) PICTURE_DEF=$(TOP_FINAL)/spc_top.def PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=1600 \
 	  $(PIN) openroad -no_splash -exit flow/spc_top/picture.tcl
@@ -153,7 +173,7 @@ top-picture: $(TOP_PICTURE)
 .PHONY: top-gds top-picture
 
 # Small picture for the README, from the same script
-doc/images/spc_top.png: $(TOP)/9_final.odb flow/spc_top/picture.tcl
+doc/images/spc_top.png: $(TOP)/10_final.odb flow/spc_top/picture.tcl
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) TOP_SRAM_LEF=$(TOP_SRAM_LEF) \
 	  TOP_PIXEL_LEF=$(TOP_PIXEL_RUN_LEF) PICTURE_DEF=$(TOP_FINAL)/spc_top.def PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=800 \
