@@ -183,7 +183,7 @@ Counting
 ~~~~~~~~
 
 For each accepted pixel the block counts the cells that are set in the row data and not
-masked (`Mask memory`_). It gives:
+masked (see the mask memory table under `Register map`_). It gives:
 
 * the total, the number of counted cells (13 bits, 0 to 4096)
 * ``NUM_BINS`` bin counts, by row band and column group (`Count bins`_)

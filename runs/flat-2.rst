@@ -9,13 +9,13 @@ ff_n40C_1v95. It passed with no loaded net lacking parasitics::
 
     flat_timing: PASS 6 runs; worst setup 0.221 ns (func ss_100C_1v60 all), worst hold 0.079 ns (func ff_n40C_1v95 all); 0 loaded nets without parasitics
 
-======================  =================  =================  ===============  ===============
-mode                    setup WNS ss (ns)  setup WNS ff (ns)  hold WNS ss (ns)  hold WNS ff (ns)
-======================  =================  =================  ===============  ===============
-func                    +0.221             +4.271             +0.357           +0.079
-capture                 +9.833             +11.340            +0.357           +0.079
-shift                   +9.833             +11.340            +0.357           +0.079
-======================  =================  =================  ===============  ===============
+=======  =================  =================  ================  ================
+mode     setup WNS ss (ns)  setup WNS ff (ns)  hold WNS ss (ns)  hold WNS ff (ns)
+=======  =================  =================  ================  ================
+func     +0.221             +4.271             +0.357            +0.079
+capture  +9.833             +11.340            +0.357            +0.079
+shift    +9.833             +11.340            +0.357            +0.079
+=======  =================  =================  ================  ================
 
 The worst functional setup path now lies inside the partitions (the 18-bit moment accumulators),
 where the partition's own sign-off gives +0.356 ns against +0.221 ns here. The flat run adds the

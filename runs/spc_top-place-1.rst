@@ -41,17 +41,17 @@ partition.
 Results
 -------
 
-=========================================  ==========  ==========
-figure                                     before      after
-=========================================  ==========  ==========
-WNS, all paths (ns)                        -0.87       -0.87
-WNS, top registers only (ns)               -0.48       +0.41
-WNS, SRAM read after the falling edge (ns) +3.26       +3.32
-WNS, mask bits into the partitions (ns)    +8.97       +8.76
-TNS (ns)                                   -300.5      -294.7
-standard cells, taps aside                 not read    28,220
-slew, load and fanout violations           12          0
-=========================================  ==========  ==========
+================================================  ========  ======
+figure                                            before    after
+================================================  ========  ======
+WNS, all paths (ns)                               -0.87     -0.87
+WNS, top registers only (ns)                      -0.48     +0.41
+WNS, SRAM read after the falling edge (ns) +3.26  +3.32
+WNS, mask bits into the partitions (ns)           +8.97     +8.76
+TNS (ns)                                          -300.5    -294.7
+standard cells, taps aside                        not read  28,220
+slew, load and fanout violations                  12        0
+================================================  ========  ======
 
 The first signoff ``--early`` run on the placed DEF failed its sdc check,
 because no [[timing.port]] entry covered the scan ports and the capture and
