@@ -68,7 +68,9 @@ the finding.
        port registers sit about 0.3 ns early and hold across the boundary is at risk.
      - The always-on branch gets the same clock gate with its enable tied high.
      - Sign-off clocks check at both levels (port registers within 66 ps of the mean in the
-       partition), flat hold at ff over all four placements (run ``flat-2``)
+       partition), flat hold at ff over all four placements (run ``flat-2``), clock branch
+       report (runs ``clocks-1`` and ``clocks-2``: the partition branches meet within 71 ps, but
+       the top's mask capture registers still lie 0.454 ns from the boundary mean at ss, open)
    * - R9
      - medium
      - The SRAM's ``dout`` pins allow 27.6 fF, and a capture register at the channel mouth is

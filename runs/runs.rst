@@ -99,3 +99,51 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 76,158
+   * - flat-2
+     - flat timing of both levels
+     - +0.221
+     - 0
+     - +0.083
+     - --
+     - --
+     - --
+   * - spc_top-signoff-1
+     - whole sign-off
+     - +1.392
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 582,894
+   * - clocks-1
+     - clock branches (failed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - spc_top-eco-1
+     - antenna ECO, routed
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - spc_top-signoff-2
+     - whole sign-off
+     - +0.657
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 586,668
+   * - clocks-2
+     - clock branches (failed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -16,8 +16,9 @@ values. They now carry the same clause as the rest of the design, and every run 
 random starts and from all ones. The record error only asked for the first ``--record`` run, which
 wrote ``runs/signoff.csv``.
 
-The second attempt ended ``SIGNOFF OPEN``: 26 checks passed, and the one open item is the mutant
-bar of the partition::
+The second attempt, with ``--record``, ended ``SIGNOFF OPEN``: 26 checks passed, and the one open
+item is the mutant bar of the partition. The whole runs of ``make signoff`` that followed gave the
+same figures and passed the record check as well (27 checks)::
 
     OPEN  mutants      1 of 2 items passed, 179 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
