@@ -82,10 +82,11 @@ KLayout, Verilator and the synthesis, layout, simulation and equivalence tools l
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: the sign-off groups lock, design, bench and mutants at both levels, the partition flow through placement with its checks, equivalence of the placed partition with the RTL, early sign-off of both levels and the floorplan check |
+| `make ci` | The test command of CI: the sign-off groups lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks, equivalence of the placed partition with the RTL, early sign-off of both levels and the floorplan check |
 | `make signoff` | Both levels from the RTL to GDS, a whole `signoff run` at each level, then the project's own checks |
 | `make sim-verilator` | Every testbench run in Verilator, as sign-off runs it |
 | `make pixel-route`, `make top-gds` | The partition and the top from synthesis to routed layout and GDS |
 
 Only `SIGNOFF PASS` from `signoff` counts as signed off. Items not met yet stand in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`. Make `build/` a link to a folder outside the checkout if you want results to
+survive a fresh clone; CI starts from an empty one.
