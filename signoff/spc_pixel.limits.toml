@@ -40,3 +40,8 @@ name = ["clk"]
 modes = ["capture", "shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.36]
+
+# Outline at 50% utilization, kept by later changes
+[[goal]]
+figure = "die_area_um2"
+max = 170000

@@ -83,3 +83,14 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 64.0
+
+# Outline about 3:1 around the partition row and the SRAM row
+[[goal]]
+figure = "die_area_um2"
+max = 4916000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.8
+max = 3.2
