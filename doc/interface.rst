@@ -652,6 +652,12 @@ Every signal between the levels is registered on both sides, except ``px_*``.
      - in, out
      - Test ports.
 
+The partition's ``rst_n`` acts at once. From the instant that it falls, and not only from the
+next clock edge, ``px_abort``, ``px_read``, ``px_recharge``, ``sts_trigger``, ``sts_done``,
+``sts_pass`` and ``res_valid`` are low and ``cfg_rdata`` is zero, whatever the partition was
+doing. They stay so until the partition has left reset, and ``cfg_rdata`` stays zero until the
+first read after it. ``sts_timestamp`` and ``res_data`` have no defined value in reset.
+
 .. list-table:: Result beats, in order
    :header-rows: 1
 
