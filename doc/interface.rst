@@ -493,6 +493,22 @@ Addresses 0x0120 to 0x01FF are unused.
      - 23:0
      - 0
      - Read only. Timestamp of the pixel's last trigger.
+   * - 0x04
+     - ``COL_INHIBIT_LO``
+     - 31:0
+     - 0
+     - Added by the late change. Bit ``c`` inhibits column ``c`` (0 to 31).
+   * - 0x05
+     - ``COL_INHIBIT_HI``
+     - 31:0
+     - 0
+     - Added by the late change. Bit ``c - 32`` inhibits column ``c`` (32 to 63).
+
+An inhibited column never triggers its pixel and is never lit in a validation window. A sample
+in which an armed pixel has only inhibited columns high gives ``px{p}_abort`` two pin cycles
+after the hit and blocks the pixel for 16 samples, with no frame and no event. Its cells are
+still counted unless masked. The *Tidewater-SPC specification*, section *Late change*, gives
+the timing and the order of a write against a frame.
 
 The whole window of 64 words is forwarded to the partition, so the unused words are the
 partition's spare addresses.

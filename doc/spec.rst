@@ -344,3 +344,245 @@ Most of the registers are fixed by the specification: the skid buffers (2,048 fl
 correction tables (1,024), the event FIFO (1,024), and at 32 bins the lanes' output and staging
 records, which keep the frame rate at 64 cycles. The whole die holds 39,667 cells against the
 planned 65,000.
+
+Late change
+-----------
+
+Masked hot cells still raise their column-OR lines, so they start frames that the mask memory
+later empties. The late change adds a 64-bit column-inhibit register to each partition that
+removes chosen columns from the trigger and from validation. It is an ECO on the frozen,
+routed partition. The outline, the pins and their order, the scan ports and the top are
+kept.
+
+Registers
+~~~~~~~~~
+
+The two words take spare addresses of the partition's configuration window. The top forwards
+the whole window with all 32 data bits in both directions, so they are reached at
+``0x0200 + 0x40p + w`` with no change at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 16 10 46
+
+   * - Word ``w``
+     - Name
+     - Top address
+     - Reset
+     - Function
+   * - 0x04
+     - ``COL_INHIBIT_LO``
+     - 0x0204 + 0x40p
+     - 0
+     - Bit ``c`` inhibits column ``c`` (0 to 31). Read/write.
+   * - 0x05
+     - ``COL_INHIBIT_HI``
+     - 0x0205 + 0x40p
+     - 0
+     - Bit ``c - 32`` inhibits column ``c`` (32 to 63). Read/write.
+
+A read returns the word as written. ``rst_n`` clears both words, so after reset no column is
+inhibited and the partition behaves as before the change.
+
+Column gating
+~~~~~~~~~~~~~
+
+``col_sample`` stays the only register of ``px_col`` and is not changed. Its outputs are
+ANDed with the inverted inhibit bits (``enabled_columns = col_sample & ~column_inhibit``), and
+this vector replaces ``col_sample`` at both of its readers in ``trigger_tree``:
+
+* the trigger, which becomes ``armed & ~inhibit_block & |enabled_columns`` (``inhibit_block``
+  is described under `Trigger block`_)
+* the sticky hit register, and through it the group, quadrant and pixel levels
+
+An inhibited column therefore never triggers the pixel and is never lit in a window. With
+``T_GROUP`` = 4, a group that contains an inhibited column can never pass.
+
+The fired map is not gated. Cells of an inhibited column are counted in the readout like any
+other cell unless the mask memory removes them. A column line merges 64 cells, of which one is
+hot, while the mask works per cell, so gating the map would drop the 63 good cells as well.
+You must therefore mask every hot cell whose column you inhibit, in every mask set that you
+use. The readout path and its latency are unchanged.
+
+Inhibit abort
+~~~~~~~~~~~~~
+
+An inhibited hot cell still stops the array's TDC, which would give the next real trigger the
+hot cell's fine time. The partition therefore aborts the pixel on its own when a sample shows
+only inhibited columns. Here ``armed`` is the registered ``ctl_arm`` of a pixel that has not
+triggered since its last recharge. The abort condition is evaluated in the same cycle as the
+trigger,
+
+``inhibit_abort = armed & ~inhibit_block & |col_sample & ~|enabled_columns``
+
+and it is ORed with ``ctl_abort`` at the input of the ``px_abort`` register.
+If pin cycle ``n`` has only inhibited columns high while the pixel is armed, ``col_sample``
+shows them in cycle ``n + 1`` and ``px_abort`` is high in pin cycle ``n + 2``. The latency is
+one cycle after the sample. No ``sts_trigger``, ``sts_done`` or ``sts_pass`` follows, so the top
+sees nothing, starts no frame and sends no event. ``TRIGGERS``, ``STATUS`` and the top's
+``ABORT_COUNT`` do not count these aborts.
+
+The partition cannot read the top's ``RECHARGE``, so it times the fast recharge with its own
+count of 16 cycles, the reset value of ``RECHARGE``. With the abort strobe in pin cycle
+``A = n + 2``, the pixel is judged again from pin cycle ``A + 15`` (``n + 17``), as after a
+recharge with ``RECHARGE`` = 16. The array must be blind from ``A`` to ``A + 14``, so inhibit
+columns only if the array's fast recharge ends within that time. ``ctl_arm`` is not involved
+and stays high.
+
+Trigger block
+~~~~~~~~~~~~~
+
+From the sample of pin cycle ``n + 1`` to that of pin cycle ``n + 16`` (16 samples) the
+trigger and further inhibit aborts are blocked. A 5-bit count ``block_count`` is loaded with 16
+in the cycle of ``inhibit_abort``, counts down to 0, and ``inhibit_block`` is high while it is
+not 0. The block runs its full length whatever ``ctl_arm``, ``ctl_recharge`` or a register
+write does in the meantime.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Real photon in pin cycle
+     - Outcome
+   * - ``n`` (with the hot cell)
+     - An enabled column is high, so the pixel triggers as before the change and no inhibit
+       abort is sent. The fine time is that of the first cell in the cycle, which can be the
+       hot cell.
+   * - ``n + 1``
+     - Its column rises but the trigger is blocked. The abort recharge clears the cell and the
+       photon is lost.
+   * - ``n + 2`` to ``n + 16``
+     - The array is blind. Nothing is seen.
+   * - ``n + 17`` or later
+     - Triggers normally, with its own fine time.
+
+Each inhibit abort costs 17 pin cycles (204 ns) of dead time, so a hot cell that fires at
+100 kHz in an inhibited column holds its pixel blind for about 2% of the time.
+
+Inhibited and enabled columns together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a sample has any enabled column high, the pixel triggers exactly as before the change.
+Inhibited columns in the same or later samples of the window are not lit. While the pixel is
+triggered, disarmed or held disarmed, inhibited columns do nothing, because no abort is sent
+from those states and every arming already follows a recharge.
+
+Writes while armed or in a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write changes all 32 bits of its word at one clock edge, the one that ends the cycle in which
+``cfg_sel`` is high at the partition. The inhibit words take ``cfg_wdata`` straight from the
+pins, which the top holds for the whole access, so they need no copy of the write data. In terms of the register port:
+samples of pin cycles that end before ``reg_req`` rises use the old word, samples of pin
+cycles that start after ``reg_ack`` rises use the new word, and in between the order is free
+but the word switches exactly once. Changing all 64 bits takes two writes, so samples between
+them use the new half and the old half. A frame in progress keeps the columns that were lit
+before the switch. The trigger, the TDC and the readout of that frame are not affected, and a
+running block is neither started nor ended by a write.
+
+Clocks and idle power
+~~~~~~~~~~~~~~~~~~~~~
+
+The 64 inhibit flops sit on the configuration branch, which is clocked only for an access or a
+trigger, so they draw no clock power in armed idle. The
+5 flops of ``block_count`` sit on the always-on branch, which grows from about 100 to 105
+flops per partition. That adds an estimated 0.02 mW to the die's armed-idle power of 3.84 mW,
+against the limit of 4.98 mW (15% of 33.18 mW). The gating and abort gates switch only when a
+column line does. The figure must be measured again on the ECO layout.
+
+Scan
+~~~~
+
+Every new flop is a scan flop. They are appended at the ``scan_out`` end of the four existing
+chains, and the order of the old flops is not changed. Each chain's last old flop drives the
+first new flop, and the last new flop drives the chain's ``scan_out`` buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Before
+     - Added
+     - After
+   * - 0
+     - 391
+     - 18
+     - 409
+   * - 1
+     - 391
+     - 17
+     - 408
+   * - 2
+     - 391
+     - 17
+     - 408
+   * - 3
+     - 391
+     - 17
+     - 408
+
+The total is 1,633 flops, up from 1,564.
+
+ECO cells and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is made as a patch on a copy of the frozen RTL. It touches ``pixel_config``
+(the two words, loaded from the ``cfg_wdata`` pins, and the read-back), ``trigger_tree``
+(gating, abort condition, block count), ``pixel_control`` (one more term in ``abort_next``)
+and the wiring in ``spc_pixel``. The copy is synthesized with the frozen settings, and the new
+cells and the changed cones are copied into the routed database with every unchanged cell
+locked. The ``trigger`` net and the ``hit`` and ``px_abort`` inputs keep their sinks and get new
+drivers. The estimate below uses the cell sizes of ``sky130_fd_sc_hd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 12 40
+
+   * - Logic
+     - Cells
+     - Area (um2)
+     - Placed near
+   * - Inhibit register, 64 scan flops with reset and 64 hold multiplexers
+     - 128
+     - 2,720
+     - configuration logic, x = 660 to 860 um, y = 5 to 100 um
+   * - Input buffers on ``cfg_wdata[31:10]``
+     - 22
+     - 90
+     - same, next to the ``cfg_wdata[31:10]`` pins (x = 818 to 871 um)
+   * - Read-back, word decode and 32 AND-OR terms
+     - about 70
+     - 520
+     - same
+   * - Column gating, 64 AND gates and the 64-input OR of ``enabled_columns``
+     - about 86
+     - 620
+     - ``col_sample`` and ``hit``, x = 40 to 720 um, y = 140 to 188 um
+   * - ``block_count`` and abort, 5 scan flops and about 12 gates
+     - 17
+     - 220
+     - ``px_abort`` and ``triggered``, about (736, 79) um
+   * - Total
+     - about 323
+     - about 4,170
+     -
+
+The configuration region holds 11,700 um2 of filler at 38% logic, and the column region
+15,600 um2 at 49%, so both take their share at about 58% and 51% locally. The configuration
+branch has 6 leaf buffers for 76 flops today and needs about 5 more for the 64 new ones,
+fed from its existing root net, with the port registers kept within the boundary arrival check.
+The ``block_count`` flops hang on the always-on leaves that serve ``u_control``.
+
+The cells do not fit the utilization target. The routed partition is at 49.8% of its 158,523
+um2 of rows, and the added cells bring it to about 52.4%, above the 50% target and its
+tolerance of one point. The outline is kept, as the change requires, so this stands as a miss
+of the ECO and is not relaxed.
+
+What is not changed
+~~~~~~~~~~~~~~~~~~~
+
+* The partition's ports, outline (880 x 193.12 um), pin positions and pin order. The unused
+  ``cfg_wdata[31:10]`` pins are connected for the first time.
+* The RTL and layout of the top, because the window is already forwarded whole.
+* The readout, the count, the validation thresholds, the abort path through the top and both
+  fixed latencies.
