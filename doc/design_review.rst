@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the plan alone, and
-again later from a second reading of the plan. Each finding below was checked against the SRAM
+again later from a second reading of the plan. The specification's section on the late change
+was then reviewed on its own, from the requirements and that section alone, before it was
+built (rows L1 to L6). Each finding below was checked against the SRAM
 views, the cell Liberty and the plan, and the plan was fixed. No requirement was eased. The
 last column names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run that covers
 the finding.
@@ -116,10 +118,54 @@ the finding.
        cell's TDC value while the abort recharges the pixel.
      - The late change blocks the trigger from the cycle after an inhibited-only hit until the
        fast recharge has ended (specification, provisions for the late change).
-     - Patched testbench of the late change (not built yet)
+     - Patched testbench of the late change, ``inhibit``: a real photon in each cycle from an
+       inhibited-only hit to the end of the block
    * - S5
      - medium
      - The plan latched the temperature band both at arming and at readout start, so a band
        written while the die is armed could be ignored for the next event.
      - The band is latched at readout start only.
      - ``bands``: band written while armed
+   * - L1
+     - high
+     - Late change, read in a review of its section alone. A hot cell in an inhibited column
+       fires 3 cycles after another pixel's first trigger, and the frame aborts at once with
+       ``RECHARGE`` = 4. The top recharges and re-arms the pixel while its 16-sample block still
+       runs, so a real photon in the first armed cycle triggers 2 cycles late with the old fine
+       time.
+     - The pixel's recharge strobe clears ``block_count``, so the top's ``RECHARGE`` count times
+       the arming after any recharge. ``rst_n`` clears it too.
+     - Patched testbench of the late change, ``inhibit``: inhibited-only hit inside a frame that
+       is aborted, then a photon in each of the first armed cycles
+   * - L2
+     - low
+     - Late change. The reset of ``block_count`` was not given, so a four-state simulation could
+       leave the trigger and ``px_abort`` unknown after reset.
+     - ``rst_n`` clears ``block_count``.
+     - Four-state reset check on the ECO's RTL and netlist
+   * - L3
+     - low
+     - Late change. The abort of an untriggered pixel 2 cycles after its hit is a new use of
+       ``px_abort`` that the array was not told of.
+     - The specification states it as a condition on the array, next to the recharge time.
+     - Stated only, no test at the ports can check the array
+   * - L4
+     - low
+     - Late change. Moving an inhibit from one word to the other opens a gap between the two
+       writes in which the hot column is enabled.
+     - The specification tells you to write the union of the old and new bits first.
+     - Stated only
+   * - L5
+     - low
+     - Late change. The partition's views change, so the top's frozen sign-off no longer
+       describes the die.
+     - The top is signed off again with the ECO's partition views, and flat timing over the
+       four placements is run with the ECO's partition.
+     - Sign-off of ``spc_top_eco`` and the flat timing check on the ECO
+   * - L6
+     - low
+     - Late change. The dead time was given as 17 cycles where the block loses 16, and the blind
+       time cannot be seen from outside.
+     - The figure is 16 cycles (192 ns), and the specification says that the aborts and the
+       blind time are not counted.
+     - Stated only

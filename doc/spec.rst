@@ -427,7 +427,10 @@ count of 16 cycles, the reset value of ``RECHARGE``. With the abort strobe in pi
 ``A = n + 2``, the pixel is judged again from pin cycle ``A + 15`` (``n + 17``), as after a
 recharge with ``RECHARGE`` = 16. The array must be blind from ``A`` to ``A + 14``, so inhibit
 columns only if the array's fast recharge ends within that time. ``ctl_arm`` is not involved
-and stays high.
+and stays high. The change also puts a new condition on the array: it must take a fast
+recharge strobe on a pixel that has not triggered, two pin cycles after the hit and with its
+TDC already stopped, where before the change an abort came at the earliest 7 cycles after a
+trigger.
 
 Trigger block
 ~~~~~~~~~~~~~
@@ -435,8 +438,12 @@ Trigger block
 From the sample of pin cycle ``n + 1`` to that of pin cycle ``n + 16`` (16 samples) the
 trigger and further inhibit aborts are blocked. A 5-bit count ``block_count`` is loaded with 16
 in the cycle of ``inhibit_abort``, counts down to 0, and ``inhibit_block`` is high while it is
-not 0. The block runs its full length whatever ``ctl_arm``, ``ctl_recharge`` or a register
-write does in the meantime.
+not 0. The block runs its full length whatever ``ctl_arm`` or a register write does in the
+meantime, except that the pixel's recharge strobe ends it. ``block_count`` is cleared at the
+edge that registers ``ctl_recharge`` to ``px_recharge``, because after a recharge by the top
+the pixel is armed and judged by the top's ``RECHARGE`` count as usual, and a block still
+running then would hold back a real trigger and give it a late timestamp. ``rst_n`` clears
+``block_count``, so a reset also ends a running block.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +463,10 @@ write does in the meantime.
    * - ``n + 17`` or later
      - Triggers normally, with its own fine time.
 
-Each inhibit abort costs 17 pin cycles (204 ns) of dead time, so a hot cell that fires at
-100 kHz in an inhibited column holds its pixel blind for about 2% of the time.
+Each inhibit abort loses the samples of pin cycles ``n + 1`` to ``n + 16``, that is 16 pin
+cycles (192 ns), so a hot cell that fires at 100 kHz in an inhibited column holds its pixel
+blind for about 1.9% of the time. Neither the aborts nor the blind time are counted, and
+``STATUS`` reads the pixel as armed throughout the block.
 
 Inhibited and enabled columns together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,7 +485,8 @@ pins, which the top holds for the whole access, so they need no copy of the writ
 samples of pin cycles that end before ``reg_req`` rises use the old word, samples of pin
 cycles that start after ``reg_ack`` rises use the new word, and in between the order is free
 but the word switches exactly once. Changing all 64 bits takes two writes, so samples between
-them use the new half and the old half. A frame in progress keeps the columns that were lit
+them use the new half and the old half. To move an inhibit from one half to the other without
+a gap, write the union of the old and new bits first and the new value second. A frame in progress keeps the columns that were lit
 before the switch. The trigger, the TDC and the readout of that frame are not affected, and a
 running block is neither started nor ended by a write.
 
@@ -583,6 +593,9 @@ What is not changed
 
 * The partition's ports, outline (880 x 193.12 um), pin positions and pin order. The unused
   ``cfg_wdata[31:10]`` pins are connected for the first time.
-* The RTL and layout of the top, because the window is already forwarded whole.
+* The RTL and layout of the top, because the window is already forwarded whole. The
+  partition's views do change (``cfg_wdata[31:10]`` get loads and timing arcs, the new cells
+  add antenna area), so the top is signed off again with the ECO's partition views and flat
+  timing over the four placements is run again with the ECO's partition.
 * The readout, the count, the validation thresholds, the abort path through the top and both
   fixed latencies.
