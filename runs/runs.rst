@@ -147,3 +147,19 @@ reach the stage that gives the figure.
      - --
      - --
      - --
+   * - spc_top-setup-1
+     - routed again from the placed top, at two commits
+     - +1.170, then +0.365 (flow's extraction)
+     - 0
+     - +0.079, then +0.083
+     - --
+     - --
+     - --
+   * - flat-3
+     - flat timing of both levels at ss, tt and ff
+     - +0.221 (flow's parasitics), +0.355 (sign-off's)
+     - 0
+     - +0.083 (flow's), +0.091 (sign-off's)
+     - --
+     - --
+     - --

@@ -20,34 +20,44 @@ define flat_expect_fail
 	else echo "$(3) was not caught"; exit 1; fi
 endef
 
-# Final layouts of both levels, as their flows leave them
+# Final layouts of both levels, as their flows leave them. Each input can be set
+# on make's command line, for example to time a copy of the layouts.
 FLAT_PIXEL_FINAL ?= $(BUILD)/spc_pixel/final
 FLAT_TOP_FINAL ?= $(BUILD)/spc_top/final
 FLAT_TOP_VIEWS ?= $(BUILD)/spc_top/views
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_FINAL)/spc_top.v
+FLAT_PIXEL_NETLIST ?= $(FLAT_PIXEL_FINAL)/spc_pixel.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_FINAL)/spc_top_{corner}.spef
+FLAT_PIXEL_SPEF ?= $(FLAT_PIXEL_FINAL)/spc_pixel_{corner}.spef
+FLAT_OUT ?= $(FLAT)
 FLAT_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 FLAT_SLOW := ss_100C_1v60
+FLAT_TYPICAL := tt_025C_1v80
 FLAT_FAST := ff_n40C_1v95
 
-# Flat timing in every mode at the slow and fast corners.
-# The SRAM has a typical view only, which the SDC derates by 10% at both corners.
+# Flat timing in every mode at the slow, typical and fast corners.
+# The SRAM has a typical view only, which the SDC derates by 10% at every corner.
 FLAT_TIMING = $(FLAT_PYTHON) scripts/flat_timing.py --pnr '$(PNR)' --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
   --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(FLAT_TOP_VIEWS)/$(FLAT_SRAM).lef \
   --lib $(FLAT_SLOW)=$(KIT_SLOW_LIB) --lib $(FLAT_SLOW)=$(FLAT_TOP_VIEWS)/$(FLAT_SRAM).lib \
+  --lib $(FLAT_TYPICAL)=$(call KIT_LIB,$(FLAT_TYPICAL)) --lib $(FLAT_TYPICAL)=$(FLAT_TOP_VIEWS)/$(FLAT_SRAM).lib \
   --lib $(FLAT_FAST)=$(KIT_FAST_LIB) --lib $(FLAT_FAST)=$(FLAT_TOP_VIEWS)/$(FLAT_SRAM).lib \
-  --top-netlist $(FLAT_TOP_FINAL)/spc_top.v --pixel-netlist $(FLAT_PIXEL_FINAL)/spc_pixel.v \
-  --top-spef '$(FLAT_TOP_FINAL)/spc_top_{corner}.spef' --pixel-spef '$(FLAT_PIXEL_FINAL)/spc_pixel_{corner}.spef' \
+  --top-netlist $(FLAT_TOP_NETLIST) --pixel-netlist $(FLAT_PIXEL_NETLIST) \
+  --top-spef '$(FLAT_TOP_SPEF)' --pixel-spef '$(FLAT_PIXEL_SPEF)' \
   --unmatched '$(PNR_UNMATCHED)'
 
 check-flat-timing:
-	@$(FLAT_TIMING) --modes func capture shift --corners $(FLAT_SLOW) $(FLAT_FAST) --out $(FLAT)/runs --report $(FLAT)/report.txt
+	@$(FLAT_TIMING) --modes func capture shift --corners $(FLAT_SLOW) $(FLAT_TYPICAL) $(FLAT_FAST) \
+	  --out $(FLAT_OUT)/runs --report $(FLAT_OUT)/report.txt
 
-# The functional SDC with the core clock cut to 6 ns
-FLAT_TIMING_CASE = $(FLAT_TIMING) --modes func --corners $(FLAT_SLOW) \
+# The functional SDC with the core clock cut to 6 ns, at one corner: $(call FLAT_TIMING_CASE,corner)
+FLAT_TIMING_CASE = $(FLAT_TIMING) --modes func --corners $(1) \
   --sdc-file func=tests/cases/flat_timing/spc_top_func_6ns.sdc \
-  --out $(FLAT)/cases/flat_timing --report $(FLAT)/cases/flat_timing/report.txt
+  --out $(FLAT_OUT)/cases/flat_timing --report $(FLAT_OUT)/cases/flat_timing/report_$(1).txt
 
 check-flat-timing-cases:
-	$(call flat_expect_fail,$(FLAT_TIMING_CASE),^flat_timing: failed: func $(FLAT_SLOW): setup all WNS -[0-9.]+ ns,flat_timing: the 6-ns clock)
+	$(call flat_expect_fail,$(call FLAT_TIMING_CASE,$(FLAT_SLOW)),^flat_timing: failed: func $(FLAT_SLOW): setup all WNS -[0-9.]+ ns,flat_timing: the 6-ns clock at $(FLAT_SLOW))
+	$(call flat_expect_fail,$(call FLAT_TIMING_CASE,$(FLAT_TYPICAL)),^flat_timing: failed: func $(FLAT_TYPICAL): setup all WNS -[0-9.]+ ns,flat_timing: the 6-ns clock at $(FLAT_TYPICAL))
 
 # Static IR drop of each level's whole sign-off run
 IR_SPLIT_PIXEL_REPORT ?= $(BUILD)/signoff/spc_pixel/report.json
@@ -75,7 +85,7 @@ check-channels:
 	@$(CHANNELS) --def $(CHANNELS_TOP_DEF)
 
 # A copy of the routed top DEF with u_pixel2 moved 10 um east
-CHANNELS_CASE_DEF := $(FLAT)/cases/channels/spc_top.def
+CHANNELS_CASE_DEF := $(FLAT_OUT)/cases/channels/spc_top.def
 
 check-channels-cases:
 	@mkdir -p $(dir $(CHANNELS_CASE_DEF))

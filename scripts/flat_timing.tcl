@@ -40,6 +40,17 @@ set folder [file dirname $::env(FLAT_RESULT)]
 report_checks -path_delay max -group_path_count 10 -digits 3 > $folder/setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $folder/hold.rpt
 
+# Keep the worst path inside each copy with its whole clock tree, to set beside the partition's own report
+set inside [open $folder/inside_setup.rpt w]
+foreach instance $instances {
+  set cells [get_cells $instance/*]
+  with_output_to_variable text {
+    report_checks -path_delay max -from $cells -to $cells -format full_clock_expanded -fields {slew cap fanout} -digits 4
+  }
+  puts $inside "== $instance\n$text"
+}
+close $inside
+
 emit done
 close $result
 puts "$label done"
