@@ -654,7 +654,8 @@ Every signal between the levels is registered on both sides, except ``px_*``.
    * - ``res_ready``
      - in
      - Credit. The partition sends a beat in every cycle in which its registered
-       ``res_ready`` is high and a beat is waiting.
+       ``res_ready`` is high and a beat is waiting. With ``res_ready`` high in cycle ``c``
+       and a beat waiting, ``res_valid`` is high in cycle ``c + 2``.
    * - ``cfg_sel``, ``cfg_we``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
      - in
      - One-cycle configuration access to word ``cfg_addr`` of the window.

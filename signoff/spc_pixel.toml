@@ -47,3 +47,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["cfg_wdata"]
 reason = "the used configuration words hold 10 bits, and the upper bits stay free for spare registers of later changes"
+
+# Partition bench at the partition's own ports
+[[extra_bench]]
+top = "spc_pixel_tb"
+files = ["tb/spc_bench_if.sv", "tb/spc_tb_pkg.sv", "tb/spc_pixel_tb.sv"]
+plusargs = ["+test=reset +seed=1", "+test=reset +seed=2", "+test=frames", "+test=config", "+test=credit", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=reset +seed=3 +test_mode", "+test=random +seed=4 +test_mode"]
