@@ -163,3 +163,11 @@ reach the stage that gives the figure.
      - --
      - --
      - --
+   * - spc_pixel-signoff-2
+     - whole sign-off, PASS (second bench)
+     - +0.356
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 76,158
