@@ -13,11 +13,15 @@ include tools/tools.mk
 -include scripts/clocks.mk
 -include flow/spc_pixel/spc_pixel.mk
 -include flow/spc_top/spc_top.mk
+-include flow/eco/eco.mk
+-include flow/handoff.mk
+-include scripts/eco_checks.mk
 
 .PHONY: help
 help:
 	@echo "make ci        checks that CI runs"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff   the hand-off views of every level in build/handoff"
 
 # Sign-off groups that CI runs, each in its own output folder
 SIGNOFF := signoff
@@ -75,3 +79,12 @@ signoff:
 	if [ -n "$$failures" ]; then echo "signoff: failed steps:$$failures"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# Small partition picture for the README, from the routed GDS
+doc/images/spc_pixel.png: $(PIXEL_FINAL)/spc_pixel.gds flow/common/picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/picture.py -rd gds=$< -rd lyp=$(KIT_PLATFORM)/sky130hd.lyp -rd out=$(abspath $@) -rd width=800
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+readme-pictures: doc/images/spc_pixel.png doc/images/spc_top.png
+.PHONY: readme-pictures

@@ -1,7 +1,7 @@
 # Timing view and abstract of a hardened block, one corner a session
 
 read_db $::env(STAGE_IN)
-read_liberty $::env(VIEW_LIB)
+foreach lib $::env(VIEW_LIB) { read_liberty $lib }
 
 # Behind a clock tree the clock is propagated and port delays count from the mean arrival
 if {[info exists ::env(FLOW_CLOCK_TREE)]} { set ::clock_tree_built 1 }
@@ -13,6 +13,11 @@ source $::env(KIT_RC)
 if {$::env(VIEW_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
 } else {
+  # Extract a corner that the flow left out, then read it back like the others
+  if {[info exists ::env(VIEW_EXTRACT)]} {
+    extract_parasitics -ext_model_file $::env(VIEW_EXTRACT)
+    write_spef $::env(VIEW_PARASITICS)
+  }
   read_spef $::env(VIEW_PARASITICS)
 }
 

@@ -1,0 +1,421 @@
+Tidewater-SPC integration guide
+===============================
+
+Tidewater-SPC is a 3840 x 1280 um sky130 block (``sky130_fd_sc_hd``, met1 to met5) that you place
+south of the SPAD array. Inside it, one hardened partition, ``spc_pixel``, is placed four times
+along the north edge, one copy under each pixel, and the top, ``spc_top``, holds the partitions,
+eight mask SRAMs and the die logic. You receive both levels, and the partition of the late change,
+as layout, abstract, timing views, netlists, parasitics, constraints, port budgets and pin orders
+from ``make handoff``. This guide gives what you need to place, connect, time and test them.
+
+Figures name the run that produced them. Runs are recorded under ``runs/``. The top's clock tree
+is being reworked, so the figures of the top's clock arrival and skew below come from the layout
+of ``spc_top-signoff-2`` and will change with that work. The floorplan, the grid and the budgets
+do not depend on it.
+
+Partition placements
+--------------------
+
+The partition is 880 x 193.12 um. The four copies sit in a row under the 30-um north band of top
+rows, all in the same orientation, so one pin order, one abstract and one set of budgets serves
+every copy. The pitch is 20 of the top's met4 strap pitches of 45.08 um, and each channel holds
+one met4 supply pair of the top. The positions below are the lower left corners read from the
+top's floorplan report of the ``spc_top-signoff-2`` layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 16 36
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+     - Channel to the east
+   * - ``u_pixel0``
+     - R0
+     - 127.88
+     - 1044.48
+     - 21.6 um
+   * - ``u_pixel1``
+     - R0
+     - 1029.48
+     - 1044.48
+     - 21.6 um
+   * - ``u_pixel2``
+     - R0
+     - 1931.08
+     - 1044.48
+     - 21.6 um
+   * - ``u_pixel3``
+     - R0
+     - 2832.68
+     - 1044.48
+     - none (the north band and core margin)
+
+The pitch is 901.6 um and every channel is 21.6 um wide, within the limit of 25 um. The
+partition's pins are all on met2. Its 324 array pins (``px_*``) lie on the north edge in column
+order, from x = 6.21 to 873.77 um. The other 326 signal pins lie on the south edge, with the mask
+bits, controls and test inputs west of ``clk`` (x = 439.99 um) and the scan outputs, status,
+results and configuration east of it. The top's ``px{p}_*`` ports lie on the die's north edge
+exactly above the matching pins of copy ``p``.
+
+Supplies
+--------
+
+The partition routes on met1 to met4. Its supply pins are its own met4 straps, which run across
+the core from y = 5.2 to 187.92 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 14 46
+
+   * - Pin
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Strap centres, x in the partition (um)
+   * - ``VGND``
+     - 16
+     - 1.6
+     - 55.2
+     - 32.66 to 860.66
+   * - ``VPWR``
+     - 15
+     - 1.6
+     - 55.2
+     - 60.26 to 833.06
+
+The top's met5 grid runs east to west in pairs of 6-um straps at a pitch of 54.4 um. Over each
+copy it crosses the partition's straps with three ``VPWR`` straps (centres at y = 1094.28,
+1148.68 and 1203.08 um) and four ``VGND`` straps (y = 1067.08, 1121.48, 1175.88 and 1230.28 um),
+and a via stack joins met5 to met4 at every crossing of the same net. The final DEF of the
+``spc_top-signoff-2`` layout holds 45 ``VPWR`` and 64 ``VGND`` of these stacks over every copy.
+The top also adds a met4 pair in each channel and its own met4 straps and met1 rails in its
+rows. Each met5 strap is fed at both ends, on the west and east die edges, where the top has 34
+``VPWR`` and 32 ``VGND`` supply pins (listed with their positions in ``spc_top_pins.csv``). The
+SRAMs join the grid through four 10-um met5 straps laid on their ring sides.
+
+The static drop of 3% per rail is shared as 1% in the partition and 2% at the top, because the
+drops of the two levels add. Each SRAM counts as 5 mW. The figures below come from the sign-off
+reports of ``spc_pixel-signoff-1`` and ``spc_top-signoff-2``, read by ``make check-ir-split``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Rail
+     - Partition (1%)
+     - Top (2%)
+     - Sum (3%)
+     - Power at tt, workload
+   * - ``VGND``
+     - 0.010%
+     - 0.321%
+     - 0.331%
+     - 2.05 mW a partition
+   * - ``VPWR``
+     - 0.007%
+     - 0.320%
+     - 0.327%
+     - 65.1 mW the top with its macros
+
+The SRAM power is the 5 mW allowance, not a measurement, so the top's drop is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 12.0 ns
+     - Core, partitions and SRAMs, in the functional mode
+   * - ``reg_clk``
+     - 40.0 ns
+     - Register port only, asynchronous to ``clk``
+   * - ``clk``, ``reg_clk``
+     - 50.0 ns
+     - Scan capture and shift
+
+Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns, with 5% on-chip variation, at
+ss_100C_1v60 for setup and at ff_n40C_1v95 for hold.
+
+The partition's ``clk`` pin feeds four gated branches behind one gate each, so every register
+sits the same gate delay from the pin. Its timing views carry the latency from ``clk`` to its
+registers as clock tree paths. The table gives them at an input slew of 0 ns, and the mean
+arrival that sign-off measured in ``spc_pixel-signoff-1`` with its own pin slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - View, minimum (ns)
+     - View, maximum (ns)
+     - Sign-off mean (ns)
+   * - ss_100C_1v60
+     - 1.659
+     - 1.781
+     - 1.856
+   * - tt_025C_1v80
+     - 0.911
+     - 0.966
+     - 1.020
+   * - ff_n40C_1v95
+     - 0.606
+     - 0.642
+     - 0.679
+
+The top balances the four partition ``clk`` pins so that each copy's registers meet the top's
+own. In ``clocks-2`` (on the ``spc_top-signoff-2`` layout) the pins were reached at 3.923, 3.917,
+3.790 and 3.929 ns at ss, and the copies' registers at means of 5.473, 5.536, 5.514 and 5.534 ns
+(1.992, 2.007, 1.991 and 2.010 ns at ff). The top's sign-off in ``spc_top-signoff-2`` gives a
+mean of 5.486 ns over the top's own registers at ss. The mask capture registers of pixels 0 and
+3 lay up to 0.454 ns early at ss, over the 300-ps bar, which the clock rework addresses. These
+arrivals will change with it.
+
+Port budgets
+------------
+
+Every signal between the levels is registered on both sides, except ``px_*``, which pass from a
+top port through one top buffer in the north band to the partition. One budget set holds in all
+four placements. On the ``ctl_``, ``sts_``, ``mask_``, ``res_`` and ``cfg_`` paths the top takes
+60% of the period (7.2 ns), because its longest wires run about 1,800 um from the die centre to
+the outer copies, and the partition keeps 40% (4.8 ns). On ``px_*`` the partition gets the
+array's budget less 0.5 ns for the top's buffer and wire. Delays count from the mean clock
+arrival at the partition's registers, and every minimum delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Partition ports
+     - Pins
+     - Input delay (ns)
+     - Output delay (ns)
+     - Partition share
+   * - ``px_*``
+     - 324
+     - 5.3
+     - 5.9
+     - array budget less 0.5 ns
+   * - ``ctl_*``, ``sts_*``, ``mask_*``, ``res_*``, ``cfg_*``, ``rst_n``, ``scan_in``,
+       ``scan_out``, ``test_mode``, ``scan_en``
+     - 325
+     - 7.2
+     - 7.2
+     - 40% of 12.0 ns
+
+Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF. The partition's port
+registers lie within 66 ps of its mean arrival at ss (``spc_pixel-signoff-1``), so the budget
+holds for each of them. Flat timing of both levels with extracted parasitics of all four copies
+(``flat-2``) met setup by 0.221 ns at ss and hold by 0.079 ns at ff in the functional mode, and
+the paths across the boundary kept more than 1 ns of setup slack at ss, which confirms the
+split.
+
+Top ports
+---------
+
+The top's ports are all on met2. ``ev_*``, ``reg_*``, the clocks, the resets and the test ports
+lie on the south edge in the central SRAM channel, from x = 1830.57 to 2009.05 um. Delays are
+maximum delays from the mean clock arrival at the top's registers, minimum delays are 0 ns, and
+outputs load 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 14 36
+
+   * - Ports
+     - Dir
+     - Clock
+     - Delay (ns)
+     - Pins
+   * - ``px{p}_col``, ``px{p}_row``, ``px{p}_row_valid``, ``px{p}_tdc``
+     - in
+     - ``clk``
+     - 4.8
+     - North edge, above copy ``p``
+   * - ``px{p}_abort``, ``px{p}_recharge``, ``px{p}_read``
+     - out
+     - ``clk``
+     - 5.4
+     - North edge, above copy ``p``
+   * - ``ev_ready``
+     - in
+     - ``clk``
+     - 6.0
+     - South, x = 1949.25 um
+   * - ``ev_valid``, ``ev_data``
+     - out
+     - ``clk``
+     - 6.0
+     - South, x = 1950.17 to 2009.05 um
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk``
+     - 16.0
+     - South, x = 1830.57 to 1875.65 um
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk``
+     - 16.0
+     - South, x = 1876.57 to 1906.01 um
+   * - ``scan_in``, ``scan_out`` except bit 3, ``test_mode``, ``scan_en``
+     - in, out
+     - ``clk``
+     - 6.0
+     - South
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - in, out
+     - ``reg_clk``
+     - 16.0
+     - South
+   * - ``rst_n``, ``reg_rst_n``
+     - in
+     - none
+     - 8.0 (20.0 in the test modes)
+     - South, x = 1911.53 and 1906.93 um
+   * - ``clk``, ``reg_clk``
+     - in
+     - none
+     - none
+     - South, x = 1910.61 and 1907.85 um
+
+The resets are bounded by a maximum delay and have no hold check, because they are asserted
+asynchronously and released through synchronizers. The two clocks are asynchronous, and every
+crossing is bounded to 12 ns with no hold check.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 160 ns (4 ``reg_clk`` cycles)
+     - The core and the four partitions, which leave reset 2 cycles after the top
+   * - ``reg_rst_n``
+     - 160 ns (4 ``reg_clk`` cycles)
+     - The register port's ``reg_clk`` side
+
+With ``test_mode`` high the synchronizers are bypassed and each reset acts from its pin.
+
+Scan
+----
+
+Every flop is a scan flop, and no chain crosses a clock domain. The 20 chains are listed in the
+scan chain files of the two layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - Ports
+     - Level
+     - Clock
+     - Flops per chain
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - top
+     - ``clk``
+     - 3,907
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - top
+     - ``reg_clk``
+     - 90
+   * - ``scan_in[4p+7:4p+4]``, ``scan_out[4p+7:4p+4]``
+     - copy ``p``
+     - ``clk``
+     - 391 (409, 408, 408, 408 after the late change)
+
+Hold ``test_mode`` high for both test modes. With ``scan_en`` high the chains shift and every
+clock gate is open, and with ``scan_en`` low they capture. Both clocks run at 50 ns (20 MHz) in
+test, so a load of the longest chain takes 3,907 cycles (195.4 us). In normal operation hold
+``test_mode`` and ``scan_en`` low. ``make check-scan`` simulates a shift through every chain.
+
+Late change
+-----------
+
+The late change adds two words to each partition's configuration window, ``COL_INHIBIT_LO`` and
+``COL_INHIBIT_HI`` at spare words 0x04 and 0x05 (top addresses ``0x0204 + 0x40p`` and
+``0x0205 + 0x40p``). They inhibit chosen columns from the trigger and from validation. The
+specification's section *Late change* gives the rules. The change is an ECO on the frozen
+partition and is being built. It keeps the outline, the pins and their order, the scan ports
+and the top's own layout, and appends 69 flops to the partition's chains.
+
+You apply it with ``make eco-pixel eco-top``. The first target patches a copy of the RTL,
+synthesizes it and edits the routed partition, and leaves the database, netlist, GDS and SPEF in
+``build/eco/spc_pixel/final/`` and, with ``eco-pixel-views``, the abstract and timing views in
+``build/eco/spc_pixel/views/``, under the frozen partition's file names. The second merges that
+GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. No figures of the ECO
+are given here, because it has not been signed off yet.
+
+SRAM timing
+-----------
+
+The SRAM ``sky130_sram_1kbyte_1rw1r_32x256_8`` has a typical view only. The top uses it at every
+corner, with a 10% derate on its arcs, and the top's timing views use it in the same way. Every
+figure on a path through the SRAMs is therefore an estimate: the mask reads into the capture
+registers, the mask bits into the partitions, and the SRAM clock arrivals. The SRAMs' power in
+the drop analysis is the 5 mW allowance.
+
+Hand-off files
+--------------
+
+``make handoff THREADS=2`` builds the levels in ``HANDOFF_LEVELS`` (``spc_pixel spc_pixel_eco
+spc_top`` by default) into ``build/handoff/<level>/`` and lists every file with its size and
+SHA-256 sum, under the commit, in ``build/handoff/MANIFEST.txt``. It depends on the final targets
+of each level and rebuilds only what is out of date. The ECO level is built by the late change's
+own targets, and the hand-off fails if they fail or leave a file missing. To leave it out you
+must name the other levels, for example
+``HANDOFF_LEVELS="spc_pixel spc_top"``, and the manifest then says that it was left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - Layout. The top's GDS holds the partition and SRAM layouts
+   * - ``NAME.lef``
+     - Abstract with pins, supply straps and obstructions
+   * - ``NAME_CORNER.lib``
+     - Timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written alone
+   * - ``NAME.v``, ``NAME_power.v``
+     - Final netlist, without and with supply connections
+   * - ``NAME_CORNER.spef``
+     - Extracted parasitics at each corner
+   * - ``NAME_MODE.sdc``
+     - Constraints of the func, capture and shift modes
+   * - ``NAME_pins.csv``
+     - Pin order: pin, direction, use, edge, order along the edge, layer, centre, width, height
+   * - ``spc_pixel_budgets.txt``
+     - Port budgets of the partition levels, by port group
+
+The two partition levels use the cell name ``spc_pixel``, so their files have the same names in
+``spc_pixel/`` and ``spc_pixel_eco/``.
+
+The timing views are written from the implementation constraints without their port drivers,
+since a driver on ``clk`` would count into every arc. The top's views read the partition's view
+of the same corner and the SRAM's typical view. They leave out path exceptions given with
+``-to`` or ``-through``, so the crossings between ``clk`` and ``reg_clk`` read tighter in the
+top's views than in its own timing. The top's flow extracts only ss and ff, so the typical SPEF of the top comes from the
+hand-off with the nominal extraction rules.
+
+The mode SDCs are the sign-off constraints with the port file of each level written in. They still
+source ``/opt/signoff/sdc.tcl`` of the sign-off command, which places the port delays at the mean
+clock arrival of the layout. Without that file, define ``at_mean_arrival`` to return
+``-clock clk`` (or ``-clock reg_clk``), which counts the delays from the ideal clock edge, and
+allow for the latencies above.
+
+The pin order lists one row for each pin shape. The order counts along each edge from west to
+east on the north and south edges and from south to north on the east and west edges. The
+partition's supply straps lie inside the outline and are listed with the edge ``inside``.
