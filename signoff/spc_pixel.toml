@@ -48,8 +48,42 @@ what = "unread_input"
 names = ["cfg_wdata"]
 reason = "the used configuration words hold 10 bits, and the upper bits stay free for spare registers of later changes"
 
-# Partition bench at the partition's own ports
+# The top's testbench, with all four copies where they stand inside spc_top
 [[extra_bench]]
-top = "spc_pixel_tb"
-files = ["tb/spc_bench_if.sv", "tb/spc_tb_pkg.sv", "tb/spc_pixel_tb.sv"]
-plusargs = ["+test=reset +seed=1", "+test=reset +seed=2", "+test=frames", "+test=config", "+test=credit", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=reset +seed=3 +test_mode", "+test=random +seed=4 +test_mode"]
+top = "spc_tb"
+files = [
+  "rtl/top/mask_sram.sv",
+  "rtl/top/mask_store.sv",
+  "rtl/top/register_port.sv",
+  "rtl/top/control_regs.sv",
+  "rtl/top/time_base.sv",
+  "rtl/top/sequencer.sv",
+  "rtl/top/die_validation.sv",
+  "rtl/top/timestamp_sorter.sv",
+  "rtl/top/correction_lane.sv",
+  "rtl/top/saturation_correction.sv",
+  "rtl/top/event_builder.sv",
+  "rtl/top/event_fifo.sv",
+  "rtl/top/spc_top.sv",
+  "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+  "tb/spc_bench_if.sv",
+  "tb/spc_tb_pkg.sv",
+  "tb/spc_tests_pkg.sv",
+  "tb/spc_port_checks.sv",
+  "tb/spc_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=stalls",
+  "+test=registers",
+  "+test=bands",
+  "+test=validation",
+  "+test=order",
+  "+test=saturation",
+  "+test=reset_core",
+  "+test=reset_register",
+  "+test=reset_both",
+  "+test=random +seed=1",
+  "+test=random +seed=2"
+]
+timescale = "1ns/1ps"

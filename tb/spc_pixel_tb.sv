@@ -12,7 +12,7 @@ module spc_pixel_tb;
   localparam int RESULT_BEATS = 2 + BIN_WORDS;
   localparam realtime RESET_NS = 160.0;
 
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS} ready_e;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS, READY_TOP} ready_e;
 
   // Clock and reset
   realtime period = 12.0;
@@ -451,12 +451,32 @@ module spc_pixel_tb;
   int read_percent = 10;
   bit [38:0] cfg_queue[$];
 
+  // Skid buffer and correction lane of the top
+  int skid_beats = 0;
+  int lane_busy = 0;
+  int lane_beat = 0;
+
+  // Take beats into an 8-entry skid buffer and correct one bin per cycle, as the top does
+  function automatic bit top_credit();
+    if (res_valid === 1'b1) skid_beats++;
+    if (skid_beats > 8) fail($sformatf("top skid buffer overrun by a beat in cycle %0d", cycle));
+    if (lane_busy > 0) begin
+      lane_busy--;
+    end else if (skid_beats > 0) begin
+      skid_beats--;
+      lane_busy = lane_beat < 2 ? 0 : BINS_PER_BEAT - 1;
+      lane_beat = (lane_beat + 1) % RESULT_BEATS;
+    end
+    return 8 - skid_beats >= 4;
+  endfunction
+
   function automatic bit ready_value();
     if (force_ready) return 1;
     case (ready_mode)
       READY_HIGH: return 1;
       READY_LOW: return 0;
       READY_RANDOM: return random.chance(ready_percent);
+      READY_TOP: return top_credit();
       default: begin
         if (random.below(12) == 0) ready_state = !ready_state;
         return ready_state;
@@ -514,6 +534,17 @@ module spc_pixel_tb;
     return {random.next(), random.next()};
   endfunction
 
+  // Array and mask buses between readouts, held still when the array is steady
+  bit steady_array = 0;
+
+  function automatic bit [127:0] spare_bits(bit [127:0] held);
+    return steady_array ? held : noise();
+  endfunction
+
+  function automatic bit spare_valid();
+    return steady_array ? 1'b0 : random.chance(30);
+  endfunction
+
   // Array inputs outside a frame, where cells may fire while the pixel is disarmed
   task automatic drive_idle(bit quiet);
     ctl_accept = 0;
@@ -521,10 +552,10 @@ module spc_pixel_tb;
     ctl_read = 0;
     ctl_recharge = 0;
     px_col = quiet ? 64'b0 : (random.chance(30) ? sparse(20) : 64'b0);
-    px_tdc = noise();
-    px_row = noise();
-    px_row_valid = random.chance(30);
-    mask_bits = noise();
+    px_tdc = spare_bits(px_tdc);
+    px_row = spare_bits(px_row);
+    px_row_valid = spare_valid();
+    mask_bits = spare_bits(mask_bits);
   endtask
 
   task automatic idle_cycles(int count);
@@ -695,15 +726,15 @@ module spc_pixel_tb;
       if (n < t) px_col = 0;
       else if (n < t + cycles) px_col = plan_col[n - t];
       else px_col = random.chance(plan_noise) ? sparse(100) : 64'b0;
-      px_tdc = n > t ? plan_tdc : noise();
+      px_tdc = n > t ? plan_tdc : spare_bits(px_tdc);
       if (accept && n >= x + 2 && n <= x + 33) begin
         px_row = {plan_rows[2 * (n - x - 2) + 1], plan_rows[2 * (n - x - 2)]};
         mask_bits = {plan_masks[2 * (n - x - 2) + 1], plan_masks[2 * (n - x - 2)]};
         px_row_valid = 1;
       end else begin
-        px_row = noise();
-        mask_bits = noise();
-        px_row_valid = random.chance(30);
+        px_row = spare_bits(px_row);
+        mask_bits = spare_bits(mask_bits);
+        px_row_valid = spare_valid();
       end
       `TICK
     end
@@ -883,6 +914,108 @@ module spc_pixel_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // Trigger strobes seen at the ports
+  bit counting_triggers = 0;
+  int trigger_strobes = 0;
+  int first_strobe;
+  int last_strobe;
+
+  always @(drive_point)
+    if (counting_triggers && sts_trigger === 1'b1) begin
+      if (trigger_strobes == 0) first_strobe = cycle;
+      last_strobe = cycle;
+      trigger_strobes++;
+    end
+
+  // Hot cells of the four temperature bands
+  bit [63:0] hot_cells[4][64];
+
+  // Shortest frame with every pixel triggering at once and about half the cells fired
+  function automatic void make_workload_plan(int band);
+    bit [63:0] fired = 0;
+    plan_recharge = 16;
+    plan_idle = 0;
+    plan_trigger = 1;
+    plan_spread = 0;
+    plan_coinc = 8;
+    plan_extra = 0;
+    plan_others = 0;
+    plan_noise = 5;
+    for (int r = 0; r < 64; r++) begin
+      plan_rows[r] = sparse(random.range(400, 600));
+      plan_masks[r] = hot_cells[band][r];
+      fired |= plan_rows[r];
+    end
+    plan_window(fired, bench_config[3:0] + 1);
+    plan_tdc = (128'b1 << random.below(129)) - 128'b1;
+  endfunction
+
+  task automatic test_workload();
+    int frames = 100;
+    int idle_length = 2000;
+    int band = 0;
+    int passes_before;
+    int read_before;
+    real cycles_per_event;
+
+    // Set an 8-cycle window with random thresholds
+    write_config({2'(random.below(4)), 2'(random.below(4)), 2'(random.below(4)), 4'd7});
+    cfg_access(0, 0, 0);
+
+    // Draw hot cells, most rows with none
+    for (int b = 0; b < 4; b++)
+      for (int r = 0; r < 64; r++) hot_cells[b][r] = random.chance(60) ? 64'b0 : sparse(random.range(5, 60 + 20 * b));
+
+    // Run back-to-back frames at the top's credit
+    steady_array = 1;
+    ready_mode = READY_TOP;
+    skid_beats = 0;
+    lane_busy = 0;
+    lane_beat = 0;
+    passes_before = passes_seen;
+    read_before = frames_read;
+    counting_triggers = 1;
+    note_progress($sformatf("%0d frames at the shortest frame, thresholds %0d %0d %0d", frames, bench_config[5:4] + 1,
+                            bench_config[7:6] + 1, bench_config[9:8] + 1));
+    for (int i = 0; i < frames; i++) begin
+      if (i % 25 == 0) band = random.below(4);
+      make_workload_plan(band);
+      play_frame();
+      if (i % 25 == 24) note_progress($sformatf("%0d frames, %0d read out, %0d beats", frames_run, frames_read, beats_seen));
+    end
+
+    // Hold the pixel armed with no column high
+    arm_when_free(16);
+    ctl_arm = 1;
+    note_progress($sformatf("armed idle for %0d cycles", idle_length));
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    repeat (idle_length) begin
+      drive_idle(1);
+      `TICK
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    ctl_arm = 0;
+    recharge_due = 1;
+    drive_idle(1);
+    `TICK
+    counting_triggers = 0;
+
+    // Judge the throughput from the trigger strobes
+    if (trigger_strobes != frames)
+      fail($sformatf("%0d trigger strobes in %0d frames", trigger_strobes, frames));
+    if (passes_seen - passes_before != frames || frames_read - read_before != frames)
+      fail($sformatf("%0d of %0d frames passed and %0d were read out", passes_seen - passes_before, frames,
+                     frames_read - read_before));
+    if (trigger_strobes > 1) begin
+      cycles_per_event = real'(last_strobe - first_strobe) / real'(trigger_strobes - 1);
+      $display("FIGURE cycles_per_event %0.2f", cycles_per_event);
+      if (cycles_per_event > 64.0)
+        fail($sformatf("%0.2f cycles from one trigger to the next, above the shortest frame of 64", cycles_per_event));
+    end
+    steady_array = 0;
+    ready_mode = READY_HIGH;
+  endtask
+
   task automatic test_random();
     random_reads = 1;
     for (int i = 0; i < 60; i++) begin
@@ -955,6 +1088,7 @@ module spc_pixel_tb;
       "config": test_config();
       "credit": test_credit();
       "random": test_random();
+      "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
