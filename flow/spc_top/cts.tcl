@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/spc_top/views.tcl
 source flow/spc_top/settings.tcl
+source flow/spc_top/boundary.tcl
 open_top_checkpoint $::env(STAGE_IN) {ss ff}
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
@@ -224,13 +225,6 @@ set_propagated_clock [all_clocks]
 # Each early pin gets clock buffers in front of it, one a round, until it lies
 # within the tolerance of the latest pin as the tree built it. The target stays
 # fixed, so a buffer that overshoots does not pull the other pins along.
-proc clock_pin_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "cts: no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
 set pixel_clk_pins [get_pins -of_objects [get_cells -filter "ref_name == $pixel_cell" *] -filter "lib_pin_name == clk"]
 estimate_parasitics -placement
 set arrivals [lmap pin $pixel_clk_pins { clock_pin_arrival $pin ss }]
@@ -249,6 +243,31 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set arrivals [lmap pin $pixel_clk_pins { clock_pin_arrival $pin ss }]
+}
+
+# Balance the boundary registers
+# A partition's port budgets count from the mean arrival at its registers, that
+# is its clk pin plus the tree inside it, which the view gives as the clock tree
+# path at the pin's slew. Every top register that launches into or captures from
+# a partition port is held to that mean, one buffer a round against a fixed
+# target. Arrivals are read at global route: against extraction, the placement
+# estimate's errors spread over 0.43 ns on these registers and the global
+# route's over 0.23 ns. The route stage balances them again once extracted.
+read_internal_paths $pixel_cell {ss ff}
+puts $report "boundary: [find_boundary_registers $pixel_clk_pins $boundary_prefixes] top registers on the ports $boundary_prefixes"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+for {set round 1} {$round <= $boundary_rounds} {incr round} {
+  global_route
+  estimate_parasitics -global_routing
+  boundary_summary $pixel_clk_pins ff "round $round" $report
+  set needs [boundary_summary $pixel_clk_pins ss "round $round" $report]
+  lassign [delay_early_registers $needs $boundary_tolerance boundary_delay_$round $clock_balance_buffer $boundary_leaf_buffer] early delayed
+  puts $report "boundary round $round: $early registers early by over $boundary_tolerance ns at ss, $delayed nets delayed"
+  if {!$delayed} break
+  detailed_placement
 }
 
 # Time the ports against the tree

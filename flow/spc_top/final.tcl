@@ -17,15 +17,16 @@ check_antennas -report_file $reports/final_antennas.rpt
 check_power_grid -net VPWR
 check_power_grid -net VGND
 
-# Extract both corners
-set spefs [dict create ss $out/spc_top_ss_100C_1v60.spef ff $out/spc_top_ff_n40C_1v95.spef]
-foreach {corner rules} [list ss $::env(KIT_RCX_MAX) ff $::env(KIT_RCX_MIN)] {
+# Extract every corner, of which flat timing alone reads the typical one
+set spefs [dict create ss $out/spc_top_ss_100C_1v60.spef ff $out/spc_top_ff_n40C_1v95.spef \
+  tt $out/spc_top_tt_025C_1v80.spef]
+foreach {corner rules} [list ss $::env(KIT_RCX_MAX) ff $::env(KIT_RCX_MIN) tt $::env(KIT_RCX_NOM)] {
   define_process_corner -ext_model_index 0 $rules
   extract_parasitics -ext_model_file $rules
   write_spef [dict get $spefs $corner]
 }
-dict for {corner spef} $spefs {
-  read_spef -corner $corner $spef
+foreach corner {ss ff} {
+  read_spef -corner $corner [dict get $spefs $corner]
 }
 
 # Read the constraints again, so that the port budgets count from the extracted tree

@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/spc_top/views.tcl
 source flow/spc_top/settings.tcl
+source flow/spc_top/boundary.tcl
 open_top_checkpoint $::env(STAGE_IN) {ss ff}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -36,34 +37,22 @@ report_worst_slack -min -digits 3
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations
 check_antennas -report_file $reports/route_antennas.rpt
 
-# Repair slew and load on the extracted wires. The router's antenna diodes and
-# jumpers load nets after the last repair, so repair and route again until
-# extraction finds none over the limits.
-proc limit_violations {} {
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-  regexp -all {VIOLATED} $text
-}
-set block [ord::get_db_block]
-set spef [file dirname $::env(STAGE_OUT)]/8_route_ss.spef
-define_process_corner -ext_model_index 0 $::env(KIT_RCX_MAX)
-for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-  extract_parasitics -ext_model_file $::env(KIT_RCX_MAX)
-  write_spef $spef
-  read_spef -corner ss $spef
-  set count [limit_violations]
-  puts "route: round $round, $count pins over their slew or load limit"
-  if {$count == 0} break
-  unset -nocomplain before
+# Record each cell's place and master
+proc cell_states {block} {
+  set states {}
   foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  global_route -start_incremental
-  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-  detailed_placement
+  return $states
+}
+
+# Route again every net of a cell that was added, moved or resized since the record
+proc route_changes {block before} {
+  global reports route_iterations
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -74,6 +63,71 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   puts "route: [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations
+}
+
+# Extract the slow corner, or both
+proc extract_corners {folder corners} {
+  foreach corner $corners {
+    set rules [expr {$corner eq "ss" ? $::env(KIT_RCX_MAX) : $::env(KIT_RCX_MIN)}]
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $folder/8_route_$corner.spef
+    read_spef -corner $corner $folder/8_route_$corner.spef
+  }
+}
+set block [ord::get_db_block]
+set folder [file dirname $::env(STAGE_OUT)]
+
+# Balance the boundary registers again on the extracted wires
+# The clock stage balances them at global route, which left some of them up to
+# 0.2 ns early at ss once extracted. Those still early are delayed here, and
+# the touched nets are routed again.
+set report [open $reports/route_boundary.rpt w]
+set pixel_clk_pins [get_pins -of_objects [get_cells -filter "ref_name == $pixel_cell" *] -filter "lib_pin_name == clk"]
+read_internal_paths $pixel_cell {ss ff}
+puts $report "boundary: [find_boundary_registers $pixel_clk_pins $boundary_prefixes] top registers on the ports $boundary_prefixes"
+extract_corners $folder {ss ff}
+boundary_summary $pixel_clk_pins ff routed $report
+set needs [boundary_summary $pixel_clk_pins ss routed $report]
+set before [cell_states $block]
+global_route -start_incremental
+lassign [delay_early_registers $needs $boundary_tolerance boundary_route_delay $clock_balance_buffer $boundary_leaf_buffer] early delayed
+puts $report "boundary routed: $early registers early by over $boundary_tolerance ns at ss, $delayed nets delayed"
+
+# Repair hold only where the delays took it below the margin, because the
+# repair otherwise pads about 1,900 endpoints that meet hold narrowly.
+with_output_to_variable text { report_worst_slack -min -digits 3 }
+if {![regexp {worst slack min ([-0-9.]+)} $text -> hold_slack]} { error "route: no hold slack reported" }
+puts $report "boundary routed: worst hold slack $hold_slack ns after the delays"
+if {$delayed && $hold_slack < $route_hold_margin} {
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+}
+route_changes $block $before
+extract_corners $folder {ss ff}
+boundary_summary $pixel_clk_pins ff rerouted $report
+boundary_summary $pixel_clk_pins ss rerouted $report
+close $report
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair slew and load on the extracted wires. The router's antenna diodes and
+# jumpers load nets after the last repair, so repair and route again until
+# extraction finds none over the limits.
+proc limit_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  regexp -all {VIOLATED} $text
+}
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  if {$round > 1} { extract_corners $folder ss }
+  set count [limit_violations]
+  puts "route: round $round, $count pins over their slew or load limit"
+  if {$count == 0} break
+  set before [cell_states $block]
+  global_route -start_incremental
+  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+  detailed_placement
+  route_changes $block $before
 }
 check_antennas -report_file $reports/route_antennas.rpt
 

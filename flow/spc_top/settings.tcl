@@ -48,9 +48,19 @@ set clock_cluster_diameter 60.0
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_tolerance 0.13
 set clock_balance_rounds 6
+# A buffer in front of a boundary branch adds 0.15 to 0.25 ns at ss, so a
+# register within 0.08 ns of its target is left alone.
+set boundary_prefixes {ctl_ sts_ mask_ res_ cfg_}
+set boundary_tolerance 0.08
+set boundary_rounds 6
+set boundary_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_spine_gap 8.0
 set sram_leaf_gap 4.0
 set hold_margin 0.1
+# Hold is repaired again on extracted wires after the routed boundary balance,
+# where the flow's extraction was within 10 ps of sign-off's, so a smaller
+# margin serves there.
+set route_hold_margin 0.05
 
 # Routing
 set signal_layers met1-met5

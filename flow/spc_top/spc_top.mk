@@ -12,7 +12,7 @@ TOP_PLACED_DEF := $(TOP)/spc_top_placed.def
 TOP_PLACED_NETLIST := $(TOP)/spc_top_placed.v
 TOP_FINAL := $(TOP)/final
 TOP_FLOW_FILES := flow/common/stage.tcl flow/common/scan.tcl flow/spc_top/views.tcl flow/spc_top/settings.tcl \
-  $(TOP_SDCS) tools/tools.mk
+  flow/spc_top/boundary.tcl $(TOP_SDCS) tools/tools.mk
 
 # Macro views
 TOP_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -39,7 +39,8 @@ TOP_ENV = env THREADS=$(THREADS) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT
   TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LIBS_FF='$(TOP_LIBS_FF)' FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP)/reports \
   FLOW_NETLIST=$(TOP_NETLIST) FLOW_CHAINS=$(TOP_CHAINS) FLOW_PLACED_DEF=$(TOP_PLACED_DEF) \
   FLOW_PLACED_NETLIST=$(TOP_PLACED_NETLIST) KIT_RCX_MAX=$(TOP_RCX)/rules.openrcx.sky130A.max.calibre \
-  KIT_RCX_MIN=$(TOP_RCX)/rules.openrcx.sky130A.min.calibre FLOW_FINAL=$(TOP_FINAL)
+  KIT_RCX_MIN=$(TOP_RCX)/rules.openrcx.sky130A.min.calibre KIT_RCX_NOM=$(TOP_RCX)/rules.openrcx.sky130A.nom.calibre \
+  FLOW_FINAL=$(TOP_FINAL)
 
 .PHONY: top-views top-synth top-place top-early top-clean FORCE
 FORCE:
