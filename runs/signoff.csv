@@ -1,9 +1,7 @@
 name,figure,value
 spc_pixel,bench_cycles_per_event,64
-spc_pixel,bench_idle_end_ns,273974
-spc_pixel,bench_idle_start_ns,249974
-spc_pixel,bench_load_end_ns,249950
-spc_pixel,bench_load_start_ns,164423
+spc_pixel,bench_idle_end_ns,101227
+spc_pixel,bench_idle_start_ns,77227
 spc_pixel,cell_area_um2,76158
 spc_pixel,core_area_um2,158523
 spc_pixel,die_area_um2,169946
@@ -11,7 +9,7 @@ spc_pixel,excepted_endpoints,0
 spc_pixel,exceptions,6
 spc_pixel,hold_slack_ns,0.08267
 spc_pixel,period_ns,12
-spc_pixel,power_mw,2.05072
+spc_pixel,power_mw,4.95748
 spc_pixel,setup_slack_ns,0.35598
 spc_pixel,synth_cells,4362
 spc_pixel,timed_endpoints,10161
