@@ -171,3 +171,43 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 76,158
+   * - eco-checks-1
+     - own checks of the ECO partition (idle power and utilization failed)
+     - +0.194 (flat)
+     - 0
+     - +0.085 (flat)
+     - --
+     - --
+     - about 83,970 (52.97% of rows)
+   * - spc_top-cts-2
+     - routed, sign-off timing and layout
+     - +1.582
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 583,861
+   * - spc_top-cts-3
+     - routed, clock branches (first run failed)
+     - +1.432 (flow)
+     - 0
+     - +0.116 (flow)
+     - 0
+     - 0
+     - --
+   * - spc_top-cts-4
+     - routed, sign-off timing and layout (first run failed)
+     - +0.734
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 583,973
+   * - spc_top-signoff-3
+     - whole sign-off, PASS
+     - +0.734
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 583,973

@@ -6,6 +6,10 @@ module spc_idle_tb;
 
   localparam logic [15:0] ADDR_CTRL = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_PIXEL = 16'h0200;
+  localparam logic [15:0] ADDR_INHIBIT_LO = 16'h0004;
+  localparam logic [15:0] ADDR_INHIBIT_HI = 16'h0005;
+  localparam logic [31:0] INHIBIT_PATTERN = 32'h0101_0101;
 
   logic clk = 0;
   logic reg_clk = 0;
@@ -116,6 +120,22 @@ module spc_idle_tb;
     rst_n = 1;
     reg_rst_n = 1;
     $display("idle: resets released at %t", $time);
+
+    // Inhibit eight spread columns in every pixel, a different set in each
+    if ($test$plusargs("inhibit_columns")) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        transfer(1, ADDR_PIXEL + 16'h0040 * pixel + ADDR_INHIBIT_LO, INHIBIT_PATTERN << pixel, status);
+        transfer(1, ADDR_PIXEL + 16'h0040 * pixel + ADDR_INHIBIT_HI, INHIBIT_PATTERN << (pixel + 4), status);
+      end
+      $display("idle: column-inhibit words written at %t", $time);
+
+      // Read back only the first word, because the die must be armed before the window opens.
+      // A wrong pixel or word decode overwrites it with a later word.
+      transfer(0, ADDR_PIXEL + ADDR_INHIBIT_LO, 0, status);
+      if (status !== INHIBIT_PATTERN)
+        $error("idle: COL_INHIBIT_LO of pixel 0 reads 0x%08h, written 0x%08h", status, INHIBIT_PATTERN);
+      $display("idle: COL_INHIBIT_LO of pixel 0 reads 0x%08h at %t", status, $time);
+    end
 
     transfer(1, ADDR_CTRL, 32'h0000_00F1, status);
     $display("idle: RUN set for pixels 0 to 3 at %t", $time);
