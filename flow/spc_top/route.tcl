@@ -126,6 +126,10 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set before [cell_states $block]
   global_route -start_incremental
   repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+
+  # Repair setup after the slew repair, which can string weak buffers along a long
+  # read-data wire and take a nanosecond from a path that met before it
+  repair_timing -setup
   detailed_placement
   route_changes $block $before
 }

@@ -69,7 +69,7 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.2 met5 0.2}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set route_iterations 64
 set route_repair_margin 10
-set route_repair_rounds 3
+set route_repair_rounds 5
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # Scan

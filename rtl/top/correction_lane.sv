@@ -40,6 +40,8 @@ module correction_lane
     compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
+  logic                                     lane_clk;
+  logic                                     lane_enable;
   logic                                     input_clk;
   logic                                     beat_valid;
   logic [BEAT_BITS-1:0]                     beat_data;
@@ -126,9 +128,21 @@ module correction_lane
   logic [60:0]                              record_summary0;
   logic [35:0]                              record_summary1;
 
+  // Lane clock
+  // The lane's own gates sit behind this one, so that in armed idle the tree stops at the lane
+  // rather than reaching every one of its gates. Its enable covers each of theirs.
+  assign lane_enable = res_valid || control_enable || table_write;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // Input register
   clock_gate u_input_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (res_valid || beat_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
@@ -152,7 +166,7 @@ module correction_lane
     logic [BEAT_BITS-1:0] entry_data;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (lane_clk),
       .enable      ((beat_valid && write_pointer == 3'(entry)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -181,7 +195,7 @@ module correction_lane
                        || !res_ready;
 
   clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (control_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
@@ -266,7 +280,7 @@ module correction_lane
 
   // Summary fields
   clock_gate u_summary0_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (take_summary0 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (summary0_clk)
@@ -278,7 +292,7 @@ module correction_lane
   end
 
   clock_gate u_summary1_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (take_summary1 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (summary1_clk)
@@ -421,7 +435,7 @@ module correction_lane
   // Each byte takes the carry of the byte below a cycle later, so staging closes two cycles
   // after the last bin.
   clock_gate u_total_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (take_summary0 || corrected_valid || closing != 2'd0 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
@@ -454,7 +468,7 @@ module correction_lane
     logic [15:0] bin_data;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (lane_clk),
       .enable      ((corrected_valid && write_slot == BIN_INDEX_WIDTH'(bin)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (bin_clk)
@@ -469,7 +483,7 @@ module correction_lane
 
   // Record summaries
   clock_gate u_summary_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (copy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (summary_clk)
@@ -489,7 +503,7 @@ module correction_lane
     logic [63:0] bin_beat;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (lane_clk),
       .enable      (copy || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (beat_clk)
@@ -511,7 +525,7 @@ module correction_lane
     logic [31:0] word_data;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (lane_clk),
       .enable      ((table_write && table_segment == 3'(word)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
