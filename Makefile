@@ -43,7 +43,7 @@ ci-top-early: pixel-views-placed
 
 # Every CI step runs, and the last line counts them
 CI_STEPS := ci-pixel-function ci-top-function pixel-ci pixel-equiv ci-pixel-early ci-top-early \
-  pixel-check-floorplan pixel-check-floorplan-cases
+  pixel-check-floorplan pixel-check-floorplan-cases eco-function
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -57,7 +57,7 @@ ci:
 	[ $$failed = 0 ]
 
 # Whole sign-off: both levels from the RTL to GDS, the sign-off command at each level, then the own checks
-.PHONY: signoff signoff-pixel signoff-top
+.PHONY: signoff signoff-pixel signoff-top signoff-pixel-eco signoff-top-eco
 signoff-pixel:
 	$(MAKE) --no-print-directory pixel-route pixel-views pixel-picture
 	$(SIGNOFF) run signoff/spc_pixel.toml -j $(THREADS)
@@ -66,8 +66,18 @@ signoff-top:
 	$(MAKE) --no-print-directory top-gds top-antennas top-picture
 	$(SIGNOFF) run signoff/spc_top.toml -j $(THREADS)
 
+# The late change on the frozen layouts, after the frozen design has passed
+signoff-pixel-eco:
+	$(MAKE) --no-print-directory eco-pixel eco-pixel-views
+	$(SIGNOFF) run signoff/spc_pixel_eco.toml -j $(THREADS)
+
+signoff-top-eco:
+	$(MAKE) --no-print-directory eco-top
+	$(SIGNOFF) run signoff/spc_top_eco.toml -j $(THREADS)
+
 SIGNOFF_STEPS := signoff-pixel signoff-top pixel-check-floorplan-routed check-channels check-flat-timing \
-  check-ir-split check-reset-x check-scan check-idle-power check-clock-branches
+  check-ir-split check-reset-x check-scan check-idle-power check-clock-branches \
+  signoff-pixel-eco signoff-top-eco eco-equiv eco-checks
 
 signoff:
 	@passed=0; failed=0; failures=""; \

@@ -211,3 +211,27 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 583,973
+   * - spc_pixel_eco-1
+     - whole sign-off of the ECO (failed)
+     - +0.276
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 81,255
+   * - spc_pixel_eco-2
+     - whole sign-off of the ECO (failed)
+     - +0.318
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 81,346
+   * - spc_pixel_eco-3
+     - whole sign-off of the ECO (failed)
+     - +0.327
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 81,611

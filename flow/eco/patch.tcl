@@ -1,0 +1,306 @@
+# Late change on the routed partition
+
+source flow/common/stage.tcl
+source flow/spc_pixel/settings.tcl
+open_checkpoint $::env(STAGE_IN)
+set reports $::env(FLOW_REPORTS)
+set block [ord::get_db_block]
+
+# Report the frozen layout's slack on its own routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Take out the fill, and route incrementally from here on
+remove_fillers
+set_routing_layers -signal $routing_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+
+# Edits from the plan, recording every net that they touch
+set touched [dict create]
+set new_cells {}
+
+proc eco_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master x y} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} { error "eco: cannot create $name of $master" }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend ::new_cells $cell
+}
+
+proc eco_pin {cell pin} {
+  set inst [[ord::get_db_block] findInst $cell]
+  if {$inst eq "NULL"} { error "eco: no cell $cell" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: no pin $cell/$pin" }
+  return $iterm
+}
+
+proc eco_disconnect {cell pin} {
+  set iterm [eco_pin $cell $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "eco: $cell/$pin is not connected" }
+  dict set ::touched [$net getName] 1
+  lappend ::loosened $cell
+  $iterm disconnect
+}
+
+proc eco_connect {cell pin name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name for $cell/$pin" }
+  set iterm [eco_pin $cell $pin]
+  if {[$iterm getNet] ne "NULL"} { error "eco: $cell/$pin is connected already" }
+  $iterm connect $net
+  dict set ::touched $name 1
+}
+
+set loosened {}
+set existing_nets [dict create]
+foreach net [$block getNets] { dict set existing_nets [$net getName] 1 }
+source $::env(ECO_EDITS)
+puts "eco: [llength $new_cells] cells added, [dict size $touched] nets touched"
+
+# Remove the frozen cells that now drive nothing, and the antenna diodes left alone on their nets
+proc live_sink {net} {
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} { return 1 }
+  }
+  return 0
+}
+
+set removed {}
+set work $loosened
+while {[llength $work]} {
+  set inst [$block findInst [lindex $work 0]]
+  set work [lrange $work 1 end]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+  set master [$inst getMaster]
+  if {[regexp {__s?e?df|dlclkp} [$master getName]]} continue
+  set outputs [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+  if {![llength $outputs]} continue
+  set dead 1
+  foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [live_sink $net]} { set dead 0 }
+  }
+  if {!$dead} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+    if {[$iterm isInputSignal]} { lappend inputs $net }
+  }
+  foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach diode [$net getITerms] {
+      if {[[[$diode getInst] getMaster] getName] eq $antenna_diode} {
+        lappend removed [[$diode getInst] getName]
+        odb::dbInst_destroy [$diode getInst]
+      }
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend work [[$iterm getInst] getName] }
+    }
+  }
+}
+set file [open $reports/eco_removed.txt w]
+foreach name [lsort $removed] { puts $file $name }
+close $file
+puts "eco: [llength $removed] cells removed, listed in $reports/eco_removed.txt"
+
+# Drop nets left without connections
+set dropped 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { dict unset touched $name; continue }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+}
+puts "eco: $dropped empty nets dropped"
+
+# Legalize new cells with every frozen cell locked, then release the frozen cells
+set frozen_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0} { dict set frozen_cells [$inst getName] 1 }
+}
+
+set frozen_places [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]]} { dict set frozen_places [$inst getName] [$inst getLocation] }
+}
+
+# Count the frozen cells that a step moved
+proc check_frozen {step} {
+  set moved {}
+  dict for {name place} $::frozen_places {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $place} { lappend moved $name }
+  }
+  puts "eco: $step left [llength $moved] frozen cells moved [lrange $moved 0 3]"
+  if {[llength $moved]} { error "eco: $step moved frozen cells" }
+}
+
+proc place_new_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::frozen_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement -max_displacement {200 40}
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  global_connect
+  check_placement -verbose
+}
+
+place_new_cells
+check_frozen placement
+
+# Move each new clock leaf to the middle of its flops, which legalization spread, and legalize again
+foreach inst $new_cells {
+  if {![string match eco_clock_leaf_* [$inst getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+place_new_cells
+check_frozen placement
+
+set file [open $reports/eco_placed.txt w]
+foreach inst $new_cells {
+  puts $file "[$inst getName] [[$inst getMaster] getName] [expr {[[$inst getBBox] xMin] / 1000.0}] [expr {[[$inst getBBox] yMin] / 1000.0}]"
+}
+close $file
+
+# Take the wires off every touched net and route them again
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+set file [open $reports/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] { puts $file $name }
+close $file
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Report slack on the new routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+
+# Size and buffer the new logic, then repair setup and hold. Frozen cells, and frozen nets that keep their
+# frozen driver, are held as they are.
+# Setup is repaired to a margin, because the inhibit words load from the pins within the port budget.
+set eco_setup_margin 0.3
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [llength [$net getITerms]]
+  }
+  return $pins
+}
+
+set before [net_pins]
+set locked {}
+foreach name [dict keys $frozen_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $existing_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $frozen_cells [[$iterm getInst] getName]]} { set new_driver 1 }
+  }
+  if {$new_driver} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+global_route -start_incremental
+repair_design
+check_frozen repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+foreach name [dict keys $frozen_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setDoNotTouch 0 }
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach net $held_nets { $net setDoNotTouch 0 }
+check_frozen repair_timing
+place_new_cells
+check_frozen placement
+
+# Take the wires off the frozen nets that repair split
+set split 0
+dict for {name count} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] == $count} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  dict set touched $name 1
+  incr split
+}
+puts "eco: $split frozen nets split by repair"
+global_route -end_incremental
+
+# Repair antennas on the new routes
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_frozen repair_antennas
+place_new_cells
+check_frozen placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
+
+# Route on the tracks, then check antennas
+lassign [split $routing_layers -] bottom top
+detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+report_design_area
+
+save_checkpoint $::env(STAGE_OUT)
