@@ -223,12 +223,12 @@ set_propagated_clock [all_clocks]
 # than the inner ones, which sit among the top's registers and meet them, so
 # the outer partitions' registers ran ahead of the top registers they talk to.
 # Each early pin gets clock buffers in front of it, one a round, until it lies
-# within the tolerance of the latest pin as the tree built it. The target stays
+# within the tolerance of the latest pin as the tree built it, plus a set lag. The target stays
 # fixed, so a buffer that overshoots does not pull the other pins along.
 set pixel_clk_pins [get_pins -of_objects [get_cells -filter "ref_name == $pixel_cell" *] -filter "lib_pin_name == clk"]
 estimate_parasitics -placement
 set arrivals [lmap pin $pixel_clk_pins { clock_pin_arrival $pin ss }]
-set balance_target [tcl::mathfunc::max {*}$arrivals]
+set balance_target [expr {[tcl::mathfunc::max {*}$arrivals] + $clock_pin_lag}]
 puts $report "balance target [format %.3f $balance_target] ns at ss"
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set delayed 0

@@ -44,15 +44,21 @@ set trunk_first 20.0
 set clock_cluster_size 24
 set clock_cluster_diameter 60.0
 # A clkbuf_2 in front of a partition clk pin adds 0.15 to 0.23 ns at ss, so a
-# pin within about half of that of the target is left alone.
+# pin within about half of that of the target is left alone. The registers that
+# talk to all four partitions need the four means within about 0.2 ns.
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
-set clock_balance_tolerance 0.13
-set clock_balance_rounds 6
+set clock_balance_tolerance 0.08
+set clock_balance_rounds 9
+# The partition pins are held this far after the latest pin, because the top's
+# latest boundary registers (the configuration write data behind the access
+# gate) lie about 0.5 ns after the partitions' mean at ss and cannot be made
+# earlier by buffers. The early ones are delayed up to the new mean instead.
+set clock_pin_lag 0.35
 # A buffer in front of a boundary branch adds 0.15 to 0.25 ns at ss, so a
 # register within 0.08 ns of its target is left alone.
 set boundary_prefixes {ctl_ sts_ mask_ res_ cfg_}
 set boundary_tolerance 0.08
-set boundary_rounds 6
+set boundary_rounds 10
 set boundary_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_spine_gap 8.0
 set sram_leaf_gap 4.0

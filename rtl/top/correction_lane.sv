@@ -129,9 +129,11 @@ module correction_lane
   logic [35:0]                              record_summary1;
 
   // Lane clock
-  // The lane's own gates sit behind this one, so that in armed idle the tree stops at the lane
-  // rather than reaching every one of its gates. Its enable covers each of theirs.
-  assign lane_enable = res_valid || control_enable || table_write;
+  // The lane's storage gates sit behind this one, so that in armed idle the tree stops at the
+  // lane rather than reaching every one of its gates. Its enable covers each of theirs. The
+  // input and control registers face the partition port and stay one gate from the root, so
+  // that they keep the boundary's clock arrival.
+  assign lane_enable = control_enable || table_write;
 
   clock_gate u_lane_gate (
     .clk         (clk),
@@ -142,7 +144,7 @@ module correction_lane
 
   // Input register
   clock_gate u_input_gate (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (res_valid || beat_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
@@ -195,7 +197,7 @@ module correction_lane
                        || !res_ready;
 
   clock_gate u_control_gate (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (control_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
