@@ -25,6 +25,8 @@ help:
 
 # Sign-off groups that CI runs, each in its own output folder
 SIGNOFF := signoff
+# Extra arguments of the whole runs of make signoff, such as --record
+SIGNOFF_ARGS ?=
 SIGNOFF_CI_GROUPS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-pixel-function ci-top-function ci-pixel-early ci-top-early
@@ -60,20 +62,20 @@ ci:
 .PHONY: signoff signoff-pixel signoff-top signoff-pixel-eco signoff-top-eco
 signoff-pixel:
 	$(MAKE) --no-print-directory pixel-route pixel-views pixel-picture
-	$(SIGNOFF) run signoff/spc_pixel.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/spc_pixel.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top:
 	$(MAKE) --no-print-directory top-gds top-antennas top-picture
-	$(SIGNOFF) run signoff/spc_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/spc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The late change on the frozen layouts, after the frozen design has passed
 signoff-pixel-eco:
 	$(MAKE) --no-print-directory eco-pixel eco-pixel-views
-	$(SIGNOFF) run signoff/spc_pixel_eco.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/spc_pixel_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top-eco:
 	$(MAKE) --no-print-directory eco-top
-	$(SIGNOFF) run signoff/spc_top_eco.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/spc_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 SIGNOFF_STEPS := signoff-pixel signoff-top pixel-check-floorplan-routed check-channels check-flat-timing \
   check-ir-split check-reset-x check-scan check-idle-power check-clock-branches \

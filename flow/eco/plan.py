@@ -20,7 +20,7 @@ DELAY = re.compile(r"^(dlygate|dlymetal|clkdlybuf)")
 CHAIN_ADDED = [18, 17, 17, 17]
 
 # Flops on one new leaf of the clock tree, and the fewest new flops on a branch that get leaves of their own
-LEAF_FLOPS = 6
+LEAF_FLOPS = 9
 LEAF_MINIMUM = 8
 
 # Buffer between an input port and new logic on its timing path

@@ -33,7 +33,9 @@ TOP_LIBS_FF = $(KIT_FAST_LIB) $(TOP_SRAM_LIB_FF) $(wildcard $(TOP_PIXEL_LIB_FF))
 # Rewrite a sum only when its content changes, so that stages redo for new content alone
 top_sum = @mkdir -p $(@D); sha256sum $(1) | cmp -s - $@ || sha256sum $(1) > $@
 
-TOP_ENV = env THREADS=$(THREADS) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) KIT_RC=$(KIT_RC) \
+# The top's layout repeats exactly at this thread count, whatever THREADS gives the rest
+TOP_THREADS ?= 8
+TOP_ENV = env THREADS=$(TOP_THREADS) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) KIT_RC=$(KIT_RC) \
   KIT_TRACKS=$(KIT_PLATFORM)/make_tracks.tcl KIT_SITE=$(KIT_SITE) KIT_TAP_CELL=$(KIT_TAP_CELL) \
   KIT_DONT_USE='$(KIT_DONT_USE)' TOP_SRAM_LEF=$(TOP_SRAM_LEF) TOP_PIXEL_LEF=$(TOP_PIXEL_RUN_LEF) \
   TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LIBS_FF='$(TOP_LIBS_FF)' FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP)/reports \
@@ -79,7 +81,7 @@ $(TOP)/sums/synth.sum: $(TOP_VIEW_FILES) FORCE
 
 $(TOP)/synth/spc_top.v: $(TOP)/sums/synth.sum
 	@mkdir -p $(TOP)/logs
-	set -o pipefail; env SYNTH_TOP=spc_top SYNTH_OUT=$(TOP)/synth SYNTH_THREADS=$(THREADS) \
+	set -o pipefail; env SYNTH_TOP=spc_top SYNTH_OUT=$(TOP)/synth SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_LIB='$(KIT_SLOW_LIB) $(TOP_SRAM_LIB) $(TOP_PIXEL_LIB_SS)' \
 	  SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) SYNTH_DONT_USE='$(KIT_SYNTH_DONT_USE)' \
 	  SYNTH_FILES='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
