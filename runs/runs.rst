@@ -235,3 +235,19 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 81,611
+   * - spc_top-idle-1
+     - routed top, lane clock gates, seven flow runs
+     - +1.181 (flow)
+     - 0
+     - +0.061 (flow)
+     - 0
+     - 0
+     - --
+   * - spc_pixel_eco-4
+     - ECO sign-off, three attempts on the clock leaves
+     - +0.259 (third)
+     - 0
+     - +0.069 (third)
+     - 0
+     - 0
+     - 81,553 (third)

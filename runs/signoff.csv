@@ -14,6 +14,21 @@ spc_pixel,setup_slack_ns,0.35598
 spc_pixel,synth_cells,4362
 spc_pixel,timed_endpoints,10161
 spc_pixel,wire_length_um,225878
+spc_pixel_eco,bench_cycles_per_event,64
+spc_pixel_eco,bench_idle_end_ns,101275
+spc_pixel_eco,bench_idle_start_ns,77275
+spc_pixel_eco,cell_area_um2,81553.2
+spc_pixel_eco,core_area_um2,158523
+spc_pixel_eco,die_area_um2,169946
+spc_pixel_eco,excepted_endpoints,0
+spc_pixel_eco,exceptions,6
+spc_pixel_eco,hold_slack_ns,0.069242
+spc_pixel_eco,period_ns,12
+spc_pixel_eco,power_mw,5.29283
+spc_pixel_eco,setup_slack_ns,0.259187
+spc_pixel_eco,synth_cells,4654
+spc_pixel_eco,timed_endpoints,10782
+spc_pixel_eco,wire_length_um,363721
 spc_top,bench_cycles_per_event,64
 spc_top,bench_idle_end_ns,273974
 spc_top,bench_idle_start_ns,249974
