@@ -73,7 +73,17 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ $gate_pattern"] {
 }
 
 # Find the cells on each side of every boundary pin of the named groups.
-# Clock gates enabled from the boundary and antenna diodes on its nets are listed apart from the registers.
+# Clock gates enabled from the boundary, and antenna diodes and the router's open-output antenna
+# cells on its nets, are listed apart from the registers.
+proc drives_nothing {cell} {
+  foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $out]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { return 0 }
+    if {[llength $net] && [llength [get_ports -quiet -of_objects $net]]} { return 0 }
+  }
+  return 1
+}
+
 proc boundary {instance pin side role cells} {
   foreach cell $cells {
     set name [get_full_name $cell]
@@ -82,7 +92,7 @@ proc boundary {instance pin side role cells} {
       emit boundary $instance [get_name $pin] $side $role register $::sink_of($name)
     } elseif {[string match $::gate_pattern $ref]} {
       emit boundary $instance [get_name $pin] $side $role gate $name
-    } elseif {![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+    } elseif {[drives_nothing $cell]} {
       emit boundary $instance [get_name $pin] $side $role load $name
     } else {
       emit boundary $instance [get_name $pin] $side $role other $name:$ref

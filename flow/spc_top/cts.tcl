@@ -270,6 +270,40 @@ for {set round 1} {$round <= $boundary_rounds} {incr round} {
   detailed_placement
 }
 
+# Balance the event port registers
+# Sign-off holds the registers on the top's ports near the mean clock arrival of
+# the top's registers. The correction lanes' storage sits two gates deep and the
+# partition side is held late, so the mean rises, and the event FIFO's port
+# registers, near the root, fall early. They are delayed toward the mean, one
+# buffer a round, against a target read once.
+set port_names {}
+foreach port [get_ports ev_*] {
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $::register_pins $name]} { dict set port_names $name 1 }
+  }
+}
+set arrivals [lmap pin [dict values $::register_pins] { clock_pin_arrival $pin ss }]
+set port_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts $report "port registers: [dict size $port_names] on ev_*, target [format %.3f $port_target] ns at ss"
+for {set round 1} {$round <= $boundary_rounds} {incr round} {
+  set needs {}
+  foreach name [dict keys $port_names] {
+    dict set needs $name [expr {$port_target - [clock_pin_arrival [dict get $::register_pins $name] ss]}]
+  }
+  lassign [delay_early_registers $needs $port_tolerance port_delay_$round $clock_balance_buffer $boundary_leaf_buffer] early delayed
+  puts $report "port round $round: $early registers early by over $port_tolerance ns at ss, $delayed nets delayed"
+  if {!$delayed} break
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+}
+
 # Time the ports against the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

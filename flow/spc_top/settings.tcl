@@ -60,6 +60,8 @@ set boundary_prefixes {ctl_ sts_ mask_ res_ cfg_}
 set boundary_tolerance 0.08
 set boundary_rounds 10
 set boundary_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+# Sign-off allows port registers 0.5 ns from the mean; balance them to within 0.2
+set port_tolerance 0.2
 set sram_spine_gap 8.0
 set sram_leaf_gap 4.0
 set hold_margin 0.1
