@@ -8,9 +8,12 @@ eight mask SRAMs and the die logic. You receive both levels, and the partition o
 as layout, abstract, timing views, netlists, parasitics, constraints, port budgets and pin orders
 from ``make handoff``. This guide gives what you need to place, connect, time and test them.
 
-Figures name the run that produced them. Runs are recorded under ``runs/``. The top's clock tree
-is being reworked, so the figures of the top's clock arrival and skew below come from the layout
-of ``spc_top-signoff-2`` and will change with that work. The floorplan, the grid and the budgets
+Figures name the run that produced them. Runs are recorded under ``runs/``. The figures of the
+top's clock arrival below come from the layout of ``spc_top-signoff-2``. The final top
+(``spc_top-signoff-4``) holds the four partition ``clk`` pins 0.35 ns after the latest of them and
+balances the top's boundary registers to within 0.170 ns of each partition's mean register
+arrival at ss (0.065 ns at ff), at an insertion delay of 6.28 ns, so read the arrivals from its
+views and clock report rather than from the tables here. The floorplan, the grid and the budgets
 do not depend on it.
 
 Partition placements
@@ -175,8 +178,8 @@ own. In ``clocks-2`` (on the ``spc_top-signoff-2`` layout) the pins were reached
 3.790 and 3.929 ns at ss, and the copies' registers at means of 5.473, 5.536, 5.514 and 5.534 ns
 (1.992, 2.007, 1.991 and 2.010 ns at ff). The top's sign-off in ``spc_top-signoff-2`` gives a
 mean of 5.486 ns over the top's own registers at ss. The mask capture registers of pixels 0 and
-3 lay up to 0.454 ns early at ss, over the 300-ps bar, which the clock rework addresses. These
-arrivals will change with it.
+3 lay up to 0.454 ns early at ss in that layout. The final layout balances them (run
+``spc_top-cts-4`` and ``spc_top-idle-1``).
 
 Port budgets
 ------------
@@ -347,15 +350,16 @@ The late change adds two words to each partition's configuration window, ``COL_I
 ``COL_INHIBIT_HI`` at spare words 0x04 and 0x05 (top addresses ``0x0204 + 0x40p`` and
 ``0x0205 + 0x40p``). They inhibit chosen columns from the trigger and from validation. The
 specification's section *Late change* gives the rules. The change is an ECO on the frozen
-partition and is being built. It keeps the outline, the pins and their order, the scan ports
-and the top's own layout, and appends 69 flops to the partition's chains.
+partition. It keeps the outline, the pins and their order, the scan ports and the top's own
+layout, and appends 69 flops to the partition's chains.
 
 You apply it with ``make eco-pixel eco-top``. The first target patches a copy of the RTL,
 synthesizes it and edits the routed partition, and leaves the database, netlist, GDS and SPEF in
 ``build/eco/spc_pixel/final/`` and, with ``eco-pixel-views``, the abstract and timing views in
 ``build/eco/spc_pixel/views/``, under the frozen partition's file names. The second merges that
-GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. No figures of the ECO
-are given here, because it has not been signed off yet.
+GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. The ECO is not signed
+off: its new clock leaves and a few of its rerouted nets miss their slew and load limits, and its
+utilization is 53.1% (run ``release-1``); ``signoff/pending`` lists them.
 
 SRAM timing
 -----------

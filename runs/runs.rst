@@ -251,3 +251,19 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 81,553 (third)
+   * - release-1
+     - clean checkout, make signoff (both levels and the ECO)
+     - +0.356 partition, +1.269 top
+     - 0
+     - +0.083 partition, +0.058 top
+     - 0
+     - 0
+     - 76,158 partition
+   * - spc_top-signoff-4
+     - whole sign-off, PASS
+     - +1.474
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 591,830

@@ -34,17 +34,17 @@ spc_top,bench_idle_end_ns,273974
 spc_top,bench_idle_start_ns,249974
 spc_top,bench_load_end_ns,249950
 spc_top,bench_load_start_ns,164423
-spc_top,cell_area_um2,583973
+spc_top,cell_area_um2,591825
 spc_top,core_area_um2,4.80016e+06
 spc_top,die_area_um2,4.9152e+06
 spc_top,die_aspect,3
-spc_top,excepted_endpoints,8250
+spc_top,excepted_endpoints,8270
 spc_top,exceptions,12
-spc_top,hold_slack_ns,0.082904
+spc_top,hold_slack_ns,0.077924
 spc_top,max_delays_ns,40
 spc_top,period_ns,12
-spc_top,power_mw,76.738
-spc_top,setup_slack_ns,0.733911
+spc_top,power_mw,76.3131
+spc_top,setup_slack_ns,1.47426
 spc_top,synth_cells,22249
-spc_top,timed_endpoints,84122
-spc_top,wire_length_um,3.30596e+06
+spc_top,timed_endpoints,84136
+spc_top,wire_length_um,3.4247e+06
