@@ -39,6 +39,10 @@ check of the frozen design passed in `release-1`, and the clock branch, flat tim
 checks passed again on the final top layout. Of the ECO's own
 checks, six pass (chains, scan, flat timing, IR split, armed idle with inhibit words at 13.9%, reset) and the floorplan check fails on utilization (53.1%). The misses stand in `signoff/pending`, each with its figure.
 
+`make handoff` on the final build of commit `236efdf` wrote 44 files for the partition, the ECO
+partition and the top (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, budgets and
+pin orders), listed with their checksums in `build/handoff/MANIFEST.txt`.
+
 The RTL was frozen at commit `24bc95f`. Two changes followed, each with the report line that called
 for it in its commit message: a clock gate in front of each correction lane (armed-idle power), and
 the lane's port registers kept one gate from the root (clock branch check).
