@@ -48,3 +48,22 @@ spc_top,setup_slack_ns,1.47426
 spc_top,synth_cells,22249
 spc_top,timed_endpoints,84136
 spc_top,wire_length_um,3.4247e+06
+spc_top_eco,bench_cycles_per_event,64
+spc_top_eco,bench_idle_end_ns,287210
+spc_top_eco,bench_idle_start_ns,263210
+spc_top_eco,bench_load_end_ns,259226
+spc_top_eco,bench_load_start_ns,173703
+spc_top_eco,cell_area_um2,591825
+spc_top_eco,core_area_um2,4.80016e+06
+spc_top_eco,die_area_um2,4.9152e+06
+spc_top_eco,die_aspect,3
+spc_top_eco,excepted_endpoints,8270
+spc_top_eco,exceptions,12
+spc_top_eco,hold_slack_ns,0.055993
+spc_top_eco,max_delays_ns,40
+spc_top_eco,period_ns,12
+spc_top_eco,power_mw,77.1432
+spc_top_eco,setup_slack_ns,1.20737
+spc_top_eco,synth_cells,22249
+spc_top_eco,timed_endpoints,84400
+spc_top_eco,wire_length_um,3.4247e+06

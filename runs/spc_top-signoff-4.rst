@@ -35,3 +35,12 @@ armed-idle power PASS at 13.7% (6.402 of 46.880 mW). The floorplan, IR, reset, s
 checks were not repeated on it, since the top's floorplan, grid, netlist and chains are those of
 ``release-1``, where they passed. The insertion delay rose from 5.47 to 6.28 ns, the price of
 holding the partition side late; setup gained from the lane gates' smaller tree.
+
+On the same top layout, ``make eco-top`` merged the ECO partition of the working build
+(``spc_pixel_eco-4``, third attempt) into the top's GDS, and the whole sign-off of ``spc_top_eco``
+ended ``SIGNOFF OPEN`` with 30 checks passed: setup +1.207 ns and hold +0.056 ns with the ECO's
+partition views, the top's netlist, clock tree and logic unchanged against the frozen top, and
+only ``levels`` open, because the ECO partition is open::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN spc_top_eco (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record

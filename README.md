@@ -32,7 +32,7 @@ Release 1.0 is the commit that carries this README. Its figures come from two se
 | `spc_pixel` | SIGNOFF PASS, 28 checks | `release-1` | none |
 | `spc_top` | SIGNOFF PASS, 30 checks | `spc_top-signoff-4` | none (in `release-1`, before `068b3b5`: port register skew 0.737 ns, bar 0.5) |
 | `spc_pixel_eco` | SIGNOFF OPEN, 27 checks passed | `release-1` | clock slew of the new leaves (185 ps at tt, bar 150), data slew and load on 10 pins (1.524 ns of 1.5, 117.3 fF of 115.4) |
-| `spc_top_eco` | SIGNOFF FAIL, 29 passed | `release-1` | port register skew, as the top before `068b3b5`; levels, which follows the ECO partition |
+| `spc_top_eco` | SIGNOFF OPEN, 30 passed | `spc_top-signoff-4` | levels, which follows the ECO partition (in `release-1`, before `068b3b5`, also the port register skew of the top) |
 
 The frozen design is therefore signed off at both levels (the top on the working build, see above), and the late change is **not signed off**. Every own
 check of the frozen design passed in `release-1`, and the clock branch, flat timing and armed-idle
