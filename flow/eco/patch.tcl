@@ -175,21 +175,59 @@ proc place_new_cells {} {
 place_new_cells
 check_frozen placement
 
-# Move each new clock leaf to the middle of its flops, which legalization spread, and legalize again
+# Share the new flops among the new leaves of their branch by where legalization put them, in groups cut
+# along the longer side, and move each leaf to the middle of its group. The plan grouped them by planned
+# places, and legalization spreads them over the free sites, so a leaf would otherwise span the region.
+proc split_flops {flops count} {
+  if {$count <= 1} { return [list $flops] }
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $flops]
+  set first [expr {$count / 2}]
+  set cut [expr {([llength $flops] * $first + $count / 2) / $count}]
+  return [concat [split_flops [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+            [split_flops [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set branches [dict create]
 foreach inst $new_cells {
-  if {![string match eco_clock_leaf_* [$inst getName]]} continue
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
+  if {[string match eco_clock_leaf_* [$inst getName]]} {
+    dict lappend branches [[[$inst findITerm A] getNet] getName] $inst
   }
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $inst setPlacementStatus PLACED
+}
+dict for {branch leaves} $branches {
+  set flops {}
+  foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend flops [list $iterm $x $y]
+    }
+  }
+  set before {}
+  foreach leaf $leaves { lappend before [llength [[[$leaf findITerm X] getNet] getITerms]] }
+  foreach group [split_flops $flops [llength $leaves]] leaf $leaves {
+    set net [[$leaf findITerm X] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      lassign $flop iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [$leaf getMaster]
+    $leaf setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+  }
+  set after {}
+  foreach leaf $leaves { lappend after [llength [[[$leaf findITerm X] getNet] getITerms]] }
+  puts "eco: branch $branch, [llength $flops] flops on [llength $leaves] leaves, pins a leaf net $before before and $after after"
 }
 place_new_cells
 check_frozen placement
@@ -221,10 +259,10 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
-# Size and buffer the new logic, then repair setup and hold. Frozen cells, and frozen nets that keep their
-# frozen driver, are held as they are.
+# Size and buffer the new logic, then repair setup and hold. Frozen cells are held as they are, and so are
+# frozen nets that the ECO left alone.
 # Setup is repaired to a margin, because the inhibit words load from the pins within the port budget.
-set eco_setup_margin 0.3
+set eco_setup_margin 0.1
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -252,11 +290,64 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal] && ![dict exists $frozen_cells [[$iterm getInst] getName]]} { set new_driver 1 }
   }
   if {$new_driver} continue
-  $net setDoNotTouch 1
   lappend held_nets $net
 }
+
+foreach net $held_nets { $net setDoNotTouch 1 }
 global_route -start_incremental
 repair_design
+
+# Move the new sinks of each frozen net that now breaks a slew or load limit behind one buffer at its
+# driver, since the frozen driver is held and now carries them. Port nets keep the port buffers.
+set loaded_nets {}
+set loaded_pins [dict create]
+foreach net $held_nets {
+  if {![dict exists $touched [$net getName]] || [llength [$net getBTerms]]} continue
+  lappend loaded_nets $net
+  foreach iterm [$net getITerms] {
+    dict set loaded_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" $net
+  }
+}
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_loaded.rpt
+set file [open $reports/eco_loaded.rpt]
+set overloaded [dict create]
+foreach line [split [read $file] \n] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  set pin [lindex $line 0]
+  if {[dict exists $loaded_pins $pin]} { dict set overloaded [[dict get $loaded_pins $pin] getName] [dict get $loaded_pins $pin] }
+}
+close $file
+set load_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach net [dict values $overloaded] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal] && ![dict exists $frozen_cells [[$iterm getInst] getName]]} { lappend sinks $iterm }
+  }
+  if {$driver eq "" || ![llength $sinks]} continue
+  set name eco_load_[llength $new_cells]
+  set buffer [odb::dbInst_create $block $load_buffer $name]
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  set output [odb::dbNet_create $block ${name}_net]
+  $net setDoNotTouch 0
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $net setDoNotTouch 1
+  dict set touched ${name}_net 1
+  puts "eco: [llength $sinks] new sinks of [$net getName] moved behind $name"
+}
+global_connect
+repair_design
+puts "eco: [llength $loaded_nets] frozen nets with new pins, [dict size $overloaded] of them over a limit"
 check_frozen repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again

@@ -548,13 +548,17 @@ def main():
     for port, output in port_buffers.items():
         x, y = pin_places[port]
         location["eco_input_" + port.replace("[", "_").replace("]", "")] = (x, y + 5000)
+    # A gate that the layout anchors is not drawn by a new register's output either, so that the register's
+    # output wire takes the distance once and the gate stays beside the frozen logic that it joins
+    register_outputs = {new_nets[(name, pin)][1] for name in new_registers for pin in OUTPUT_PINS
+                        if (name, pin) in new_nets and new_nets[(name, pin)][0] == "new"}
     for _ in range(40):
         for cell in new_cells:
             if cell.startswith("eco_input_"):
                 continue
             points = list(fixed[cell])
             for _, ref in pulls(cell):
-                if ref[0] == "new":
+                if ref[0] == "new" and not (fixed[cell] and ref[1] in register_outputs):
                     points += [location[other] for other in by_net[ref[1]] if other != cell]
             if points:
                 location[cell] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
