@@ -251,6 +251,14 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 81,553 (third)
+   * - spc_pixel_eco-5
+     - ECO groups by --only: leaves, overloaded frozen nets, anchored gates
+     - +0.324
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 81,343
    * - release-1
      - clean checkout, make signoff (both levels and the ECO)
      - +0.356 partition, +1.269 top

@@ -262,7 +262,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Size and buffer the new logic, then repair setup and hold. Frozen cells are held as they are, and so are
 # frozen nets that the ECO left alone.
 # Setup is repaired to a margin, because the inhibit words load from the pins within the port budget.
-set eco_setup_margin 0.1
+set eco_setup_margin 0.3
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
