@@ -275,3 +275,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 591,830
+   * - release-2
+     - clean checkout, make signoff (frozen design whole, ECO stopped)
+     - +0.356 partition, +1.474 top
+     - 0
+     - +0.083 partition, +0.078 top
+     - 0
+     - 0
+     - 76,158 partition
