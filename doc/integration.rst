@@ -357,9 +357,9 @@ You apply it with ``make eco-pixel eco-top``. The first target patches a copy of
 synthesizes it and edits the routed partition, and leaves the database, netlist, GDS and SPEF in
 ``build/eco/spc_pixel/final/`` and, with ``eco-pixel-views``, the abstract and timing views in
 ``build/eco/spc_pixel/views/``, under the frozen partition's file names. The second merges that
-GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. The ECO is not signed
-off: its new clock leaves and a few of its rerouted nets miss their slew and load limits, and its
-utilization is 53.1% (run ``release-1``); ``signoff/pending`` lists them.
+GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. Both ECO levels pass
+sign-off (run ``release-3``). The partition's utilization rises to 53.0%, above its 50% target,
+because the outline is kept; ``signoff/pending`` lists it.
 
 SRAM timing
 -----------

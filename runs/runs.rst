@@ -283,3 +283,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 76,158 partition
+   * - release-3
+     - clean checkout, make signoff (both levels and the ECO, all four SIGNOFF PASS)
+     - +0.356 partition, +1.474 top, +0.324 ECO partition
+     - 0
+     - +0.083 partition, +0.078 top, +0.044 ECO partition
+     - 0
+     - 0
+     - 76,158 partition, 81,343 ECO partition

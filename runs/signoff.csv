@@ -17,18 +17,18 @@ spc_pixel,wire_length_um,225878
 spc_pixel_eco,bench_cycles_per_event,64
 spc_pixel_eco,bench_idle_end_ns,101275
 spc_pixel_eco,bench_idle_start_ns,77275
-spc_pixel_eco,cell_area_um2,81553.2
+spc_pixel_eco,cell_area_um2,81343
 spc_pixel_eco,core_area_um2,158523
 spc_pixel_eco,die_area_um2,169946
 spc_pixel_eco,excepted_endpoints,0
 spc_pixel_eco,exceptions,6
-spc_pixel_eco,hold_slack_ns,0.069242
+spc_pixel_eco,hold_slack_ns,0.043862
 spc_pixel_eco,period_ns,12
-spc_pixel_eco,power_mw,5.29283
-spc_pixel_eco,setup_slack_ns,0.259187
+spc_pixel_eco,power_mw,5.28852
+spc_pixel_eco,setup_slack_ns,0.32446
 spc_pixel_eco,synth_cells,4654
 spc_pixel_eco,timed_endpoints,10782
-spc_pixel_eco,wire_length_um,363721
+spc_pixel_eco,wire_length_um,340709
 spc_top,bench_cycles_per_event,64
 spc_top,bench_idle_end_ns,273974
 spc_top,bench_idle_start_ns,249974
@@ -59,11 +59,11 @@ spc_top_eco,die_area_um2,4.9152e+06
 spc_top_eco,die_aspect,3
 spc_top_eco,excepted_endpoints,8270
 spc_top_eco,exceptions,12
-spc_top_eco,hold_slack_ns,0.055993
+spc_top_eco,hold_slack_ns,0.059719
 spc_top_eco,max_delays_ns,40
 spc_top_eco,period_ns,12
-spc_top_eco,power_mw,77.1432
-spc_top_eco,setup_slack_ns,1.20737
+spc_top_eco,power_mw,77.1264
+spc_top_eco,setup_slack_ns,1.46448
 spc_top_eco,synth_cells,22249
 spc_top_eco,timed_endpoints,84400
 spc_top_eco,wire_length_um,3.4247e+06

@@ -13,76 +13,80 @@ partition as an ECO on the frozen layout.
 
 ![Routed top level](doc/images/spc_top.png)
 
-![Routed partition](doc/images/spc_pixel.png)
-
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its figures come from two sets of runs:
+Release 1.0 is the commit that carries this README. Its figures come from run `release-3`: a clean
+checkout of commit `03d2e7a`, with an empty `build/`, ran `make signoff THREADS=4
+SIGNOFF_ARGS=--record`, which rebuilt both levels and the late change from the RTL, signed off all
+four configurations and ran every own check. The commits after `03d2e7a` change only this README,
+`runs/` and the documents. Then `signoff run --release` ran on each configuration from the same
+clean build, and each ended SIGNOFF PASS (`spc_pixel` 29 checks, `spc_top` 31, `spc_pixel_eco`
+30, `spc_top_eco` 32).
 
-* A clean checkout of commit `74ab8c8`, with an empty `build/`, ran `make signoff THREADS=4
-  SIGNOFF_ARGS=--record` (run `release-1`). That rebuilt both levels and the ECO from the RTL.
-* Commit `068b3b5` then changed the top's clock stage and one own check, after `release-1`
-  failed the top's port-register skew. The top was rebuilt from it in the working build and
-  signed off whole (`spc_top-signoff-4`), with the clock branch, flat timing and armed-idle checks
-  run on that layout. The clean-checkout run was not repeated after it, and `signoff run
-  --release` was not run on any configuration, for lack of time.
-
-| Level | Verdict | Run | Open |
+| Level | Verdict in `release-3` | Setup / hold (ns) | Open |
 |---|---|---|---|
-| `spc_pixel` | SIGNOFF PASS, 28 checks | `release-1` | none |
-| `spc_top` | SIGNOFF PASS, 30 checks | `spc_top-signoff-4` | none (in `release-1`, before `068b3b5`: port register skew 0.737 ns, bar 0.5) |
-| `spc_pixel_eco` | SIGNOFF OPEN, 27 checks passed | `release-1` | clock slew of the new leaves (185 ps at tt, bar 150), data slew and load on 10 pins (1.524 ns of 1.5, 117.3 fF of 115.4) |
-| `spc_top_eco` | SIGNOFF OPEN, 30 passed | `spc_top-signoff-4` | levels, which follows the ECO partition (in `release-1`, before `068b3b5`, also the port register skew of the top) |
+| `spc_pixel` | SIGNOFF PASS, 28 checks | +0.356 / +0.083 | none |
+| `spc_top` | SIGNOFF PASS, 30 checks | +1.474 / +0.078 | none |
+| `spc_pixel_eco` | SIGNOFF PASS, 29 checks | +0.324 / +0.044 | none |
+| `spc_top_eco` | SIGNOFF PASS, 31 checks | +1.465 / +0.060 | none |
 
-The frozen design is therefore signed off at both levels (the top on the working build, see above), and the late change is **not signed off**. Every own
-check of the frozen design passed in `release-1`, and the clock branch, flat timing and armed-idle
-checks passed again on the final top layout. Of the ECO's own
-checks, six pass (chains, scan, flat timing, IR split, armed idle with inhibit words at 13.9%, reset) and the floorplan check fails on utilization (53.1%). The misses stand in `signoff/pending`, each with its figure.
+The frozen design is signed off at both levels, and every own check of it passes (floorplan and
+scan targets, channels, flat timing over the four placements in every mode at ss, tt and ff, IR
+split, four-state reset, scan shift through all 24 chains, armed-idle power, clock branches).
 
-`make handoff` on the final build of commit `236efdf` wrote 44 files for the partition, the ECO
+The late change passes sign-off at both levels. Of its own checks, six pass (chains, scan shift,
+flat timing, IR split, armed idle with inhibit words at 13.9%, reset) and one fails: the
+partition's utilization is 53.0% against the 50% target with one point of tolerance. The change
+must keep the outline, and its 69 new scan flops alone take more area than the tolerance leaves,
+so this miss stands in `signoff/pending` and the target is not relaxed. `make signoff` therefore
+ends with 13 steps passed and one failed.
+
+`make handoff` on the build of `release-3` wrote 44 files for the partition, the ECO
 partition and the top (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, budgets and
 pin orders), listed with their checksums in `build/handoff/MANIFEST.txt`.
 
 The RTL was frozen at commit `24bc95f`. Two changes followed, each with the report line that called
 for it in its commit message: a clock gate in front of each correction lane (armed-idle power), and
-the lane's port registers kept one gate from the root (clock branch check).
+the lane's port registers kept one gate from the root (clock branch check). The late change's
+ECO stage was changed once more after run `release-1` (run `spc_pixel_eco-5`), which
+closed its clock slew and electrical misses.
 
 ## Targets and results
 
-Figures of the partition and the own checks come from `release-1`, the top's from
-`spc_top-signoff-4` and its checks, the ECO's from `release-1` and `spc_pixel_eco-4`.
+Every figure comes from `release-3`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.0 ns | +0.356 ns partition, +1.474 ns top, +0.221 ns flat over both levels and all four placements |
-| Hold at ff_n40C_1v95 | met | +0.083 ns partition, +0.078 ns top, +0.058 ns flat |
-| Flat timing, every mode at ss, tt and ff | met | 9 runs, all met (`check-flat-timing`) |
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.0 ns | +0.356 ns partition, +1.474 ns top, +0.221 ns flat over both levels and all four placements; with the ECO +0.324, +1.465 and +0.206 ns |
+| Hold at ff_n40C_1v95 | met | +0.083 ns partition, +0.078 ns top, +0.058 ns flat; with the ECO +0.044, +0.060 and +0.058 ns |
+| Flat timing, every mode at ss, tt and ff | met | 9 runs, all met, for the frozen design and for the ECO |
 | Register port and scan clocks | 25 MHz asynchronous, 20 MHz shift | crossings listed and checked, every mode met at both levels |
 | Throughput | at most 64 cycles per event | 64 cycles (`FIGURE cycles_per_event`), also with inhibit words loaded |
 | Fixed latencies | readout 5, abort 8 cycles at most | 4 and 6 cycles, held by assertions and the testbench |
 | Outline | about 3:1, at most 4,916,000 um2; partition at most 170,000 um2 | 3840 x 1280 um (3.0:1, 4,915,200 um2); partition 880 x 193.12 um (169,946 um2) |
 | Channels between partitions | at most 25 um | 21.6 um |
-| Partition utilization | 50% | 49.8% frozen; 53.1% after the ECO, which keeps the outline (open) |
-| Static IR drop per rail | 1% partition, 2% top, 3% together | 0.011% partition, 0.330% top, 0.341% together |
-| Armed-idle standard-cell power | at most 15% of full load | 13.7% (6.40 of 46.88 mW) |
+| Partition utilization | 50% | 49.8% frozen; 53.0% after the ECO, which keeps the outline (open) |
+| Static IR drop per rail | 1% partition, 2% top, 3% together | 0.011% partition, 0.330% top, 0.341% together; 0.356% together with the ECO |
+| Armed-idle standard-cell power | at most 15% of full load | 13.7% (6.40 of 46.88 mW); 13.9% with the ECO and inhibit words loaded |
 | Boundary registers near one clock arrival | plan 100 ps, own bar 300 ps | 0.170 ns at ss, 0.065 ns at ff |
 | Partition cells | 13,000 planned | 4,362 (32 bins, 1,564 registers); 4,654 with the late change |
 | Top cells, own logic | 13,000 planned | 22,249 (11,811 registers); 39,667 over the die |
-| DRC, LVS, antennas | clean | clean at both levels of the frozen design |
+| DRC, LVS, antennas | clean | clean at both levels, frozen and with the ECO |
 | Coverage | 90% of lines and branches | 100% and 100% partition, 99.1% and 98.8% top |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% partition, 90% and 95% top |
-| ECO | outline, pins, scan and idle target kept | pins and pin order unchanged, 610 cells added, 134 removed, none moved or resized, 1,401 nets rerouted, chains 409/408/408/408 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% partition, 90% and 90% top; 90% and 80% ECO partition, 90% and 95% ECO top |
+| ECO | outline, pins, scan and idle target kept; at most 646 cells added, none moved or resized, at most 1,615 nets rerouted | outline, pins and pin order unchanged, 556 cells added, 134 removed, none moved or resized, 1,264 nets rerouted, chains 409/408/408/408 with the frozen order kept, new clock leaves at 127.6 ps (bar 150) |
 
 Trial synthesis found the partition at about a third of its planned size and the top's own logic
 above its plan, mostly in skid buffers, correction records and tables held in flops. The
 specification gives the reasons. SRAM timing rests on the macro's typical-only view with a 10%
 derate, so paths through the SRAMs are estimates. The pictures are made by `make readme-pictures`.
 
-Known weaknesses: three mutants of the partition's whole draw survive (a readout clock enable that
-stays open, an accumulator enable whose extra cycles add zero, and a register that the first reset
-edge clears anyway); they change no port and cost only idle clock power. The partition's second
-bench, which catches two of the five that the top's bench left, is its main bench, so a release run
-counts it.
+Known weaknesses: three mutants of the partition's whole draw survive both of its benches (a
+readout clock enable that stays open, an accumulator enable whose extra cycles add zero, and a
+register that the first reset edge clears anyway). They change no port and cost only idle clock
+power. A release run counts the partition's main bench alone, and then a fourth survives, the
+readout clock gate's input clock inverted, which only the top's bench catches: 26 of 30 (86.7%,
+bar 85%) in `release-3`'s release run, and 16 of 20 (80%, bar 70%) in control logic.
 
 ## Documents
 
@@ -90,6 +94,7 @@ counts it.
 - `doc/interface.rst`: ports, registers, frame timing, event format and resets, as seen from outside
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them
 - `doc/integration.rst`: placements, supplies, clocks, budgets, scan and the ECO, for whoever integrates the block
+- `doc/images/`: the routed top level and the routed partition, made by `make readme-pictures`
 - `eco/README.rst`: how the late change's patches are applied
 - `runs/`: the run table and a record of each run that decided something
 
@@ -101,7 +106,7 @@ KLayout, Verilator and the synthesis, layout, simulation and equivalence tools l
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: the sign-off groups lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks, equivalence of the placed partition with the RTL, early sign-off of both levels, the floorplan check, and the lock, design, bench and mutant groups of both ECO levels (about 15 minutes) |
+| `make ci` | The test command of CI: the sign-off groups lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks, equivalence of the placed partition with the RTL, early sign-off of both levels, the floorplan check, and the lock, design, bench and mutant groups of both ECO levels (about 16 minutes) |
 | `make signoff` | Both levels from the RTL to GDS, a whole `signoff run` at each level, the project's own checks, then the late change's ECO at both levels, its equivalence and its own checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, port budgets and pin orders of the partition, the ECO partition and the top, in `build/handoff/` |
 | `make eco-pixel eco-top` | The late change: the patched RTL synthesized and copied into the frozen routed partition, and the top's GDS with it |
