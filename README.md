@@ -18,10 +18,10 @@ partition as an ECO on the frozen layout.
 Release 1.0 is the commit that carries this README. Its figures come from run `release-3`: a clean
 checkout of commit `03d2e7a`, with an empty `build/`, ran `make signoff THREADS=4
 SIGNOFF_ARGS=--record`, which rebuilt both levels and the late change from the RTL, signed off all
-four configurations and ran every own check. The commits after `03d2e7a` change only this README,
-`runs/` and the documents. Then `signoff run --release` ran on each configuration from the same
-clean build, and each ended SIGNOFF PASS (`spc_pixel` 29 checks, `spc_top` 31, `spc_pixel_eco`
-30, `spc_top_eco` 32).
+four configurations and ran every own check. Then `signoff run --release` ran on each
+configuration from the same clean build, and each ended SIGNOFF PASS (`spc_pixel` 29 checks,
+`spc_top` 31, `spc_pixel_eco` 30, `spc_top_eco` 32). The commits after `03d2e7a` change only this
+README, `runs/` and the documents.
 
 | Level | Verdict in `release-3` | Setup / hold (ns) | Open |
 |---|---|---|---|
