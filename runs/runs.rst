@@ -291,3 +291,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 76,158 partition, 81,343 ECO partition
+   * - spc_pixel_eco-6
+     - ECO stage twice from empty folders (plan ordered by net name), same DEF and netlist
+     - +0.324 ECO partition
+     - 0
+     - +0.044 ECO partition
+     - 0
+     - 0
+     - 81,343 ECO partition

@@ -289,7 +289,10 @@ def main():
     missing = {master for master in missing if not SEQUENTIAL.match(base(master))}
     if missing:
         sys.exit(f"plan: no function for {sorted(missing)[:3]}")
-    frozen_nets = set(frozen.driver) | set(frozen.sinks) | frozen.inputs | frozen.outputs
+
+    # Keep the frozen nets in name order. Candidate lists, clock leaves and scan enable branches are built in
+    # this order and ties go to the first, so a set here would make the plan follow PYTHONHASHSEED.
+    frozen_nets = sorted(set(frozen.driver) | set(frozen.sinks) | frozen.inputs | frozen.outputs)
 
     # Endpoints: inputs of registers and clock gates that both netlists hold
     endpoints = []
@@ -403,7 +406,7 @@ def main():
 
     port_buffers = {}
     port_buffer_masters = collections.Counter(
-        frozen.cells[sink][0] for net in frozen.inputs for sink, _ in frozen.sinks.get(net, []) if frozen.kind(sink) == "buffer")
+        frozen.cells[sink][0] for net in sorted(frozen.inputs) for sink, _ in frozen.sinks.get(net, []) if frozen.kind(sink) == "buffer")
     port_buffer_master = port_buffer_masters.most_common(1)[0][0]
 
     def reference(net, top=False):
@@ -537,11 +540,11 @@ def main():
         points = [places[frozen.driver[net][0]] for net in leaves.get(clock_of[name], []) if frozen.driver[net][0] in places]
         if points:
             fixed[name] += [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))] * BRANCH_PULL
-    by_net = collections.defaultdict(set)
+    by_net = collections.defaultdict(list)
     for cell in new_cells:
         for _, ref in pulls(cell):
-            if ref[0] == "new":
-                by_net[ref[1]].add(cell)
+            if ref[0] == "new" and cell not in by_net[ref[1]]:
+                by_net[ref[1]].append(cell)
     centre = (sum(x for x, _ in places.values()) / len(places), sum(y for _, y in places.values()) / len(places))
     location = {cell: (sum(x for x, _ in fixed[cell]) / len(fixed[cell]), sum(y for _, y in fixed[cell]) / len(fixed[cell]))
                 if fixed[cell] else centre for cell in new_cells}
