@@ -248,6 +248,24 @@ branch carries one gate delay and gated and always-on port registers meet at one
 delay. In armed idle only the always-on branches run, about 100 flops in each partition and
 50 in the top. The SRAM clocks are gated too.
 
+In the top, a gate whose enable covers the enables of the other gates of its unit feeds them, so
+that in armed idle the tree stops at that one gate instead of reaching each of them. The mask
+store's stage gate feeds its pin and capture gates, the event builder's control gate feeds its
+slot and data gates, the event FIFO's control gate feeds its entry gates, and each correction
+lane's lane gate feeds its storage gates. Port registers stay one gate from the clock root where
+they face a partition port or a die port: the correction lanes' input and control registers and
+``ev_data``. The capture registers are the exception, and their branch starts at the spine root,
+as described below. The timestamp sorter has a gate of its own. It opens in a cycle in which a
+frame starts, an insert arrives, an insert is pending or a candidate waits, and every register of
+the sorter holds its value in all other cycles.
+
+The top's ``clk`` climbs from its pin at the south centre through a trunk of two buffers to a
+spine root between the SRAM row and the partitions, and a spine of three levels carries it to
+eight taps. The tree builder joins each tap to the gates, partition pins and registers nearest to
+it, and a tap that no sink reaches is left out. The SRAM gate and the mask store's stage gate hang
+on the spine root, because each feeds cells beside all eight SRAMs. Their registers end early, and
+buffers below their gates delay the capture registers to the boundary's mean.
+
 Every flop is a scan flop. The partition has 4 chains. The top has 3 chains on ``clk`` and 1
 on ``reg_clk``. ``scan_in[19:0]`` carry the top's 4 chains first and then 4 per partition.
 Chains never cross a clock domain and never end on a synchronizer's first stage.

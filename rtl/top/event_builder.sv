@@ -66,6 +66,8 @@ module event_builder
   assign last_beat = beat_index == BEAT_INDEX_WIDTH'(RECORD_BEATS - 1);
   assign last_record = record_index == last_index;
 
+  // The slot and data gates sit behind the control gate, whose enable covers theirs, so that in
+  // armed idle the tree stops at the control gate.
   // Description queue, two deep
   // The sequencer re-arms only while frame_ready is high. At 32 bins an event ends about 124
   // cycles after its readout starts, so the next description waits behind it, and the second
@@ -75,7 +77,7 @@ module event_builder
     logic [54:0] slot_data;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (control_clk),
       .enable      ((take && write_slot == 1'(slot)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
@@ -183,7 +185,7 @@ module event_builder
 
   // Beat data
   clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (start || send || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)

@@ -30,12 +30,15 @@ module event_fifo (
   logic [3:0]  count_after_write;
 
   // Storage entries
+  // The entry gates sit behind the control gate, whose enable covers theirs, so that in armed idle
+  // the tree stops at the control gate. The output gate stays on the root clock, because ev_data
+  // is a port register.
   for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
     logic        entry_clk;
     logic [63:0] entry_data;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (control_clk),
       .enable      ((write && write_pointer == 4'(entry)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

@@ -62,11 +62,12 @@ module mask_store (
   assign sram_load = fetch || access_issue;
 
   // Load the SRAM pins
-  // The pin registers have no reset. They are loaded only for an access, and the SRAM clock runs
+  // This gate and the capture gates sit behind the stage gate, whose enable covers both of
+  // theirs, so that in armed idle the tree stops at the stage gate. The pin registers have no reset. They are loaded only for an access, and the SRAM clock runs
   // only in the cycle after a load, so a cycle already issued when rst_n falls completes and no
   // new one starts.
   clock_gate u_gate_pins (
-    .clk         (clk),
+    .clk         (stage_clk),
     .enable      (sram_load),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
@@ -265,7 +266,7 @@ module mask_store (
                                          || (capture_access && port == 1 && memory_index == 3'(memory));
 
       clock_gate u_gate_capture (
-        .clk         (clk),
+        .clk         (stage_clk),
         .enable      (capture_enable[memory][port]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)

@@ -497,6 +497,7 @@ module spc_top
   timestamp_sorter u_sorter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .frame_start     (sorter_start),
     .coarse0         (coarse0),
     .insert          (insert),

@@ -3,6 +3,7 @@
 module timestamp_sorter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             frame_start,
   input  logic [15:0]      coarse0,
   input  logic [3:0]       insert,
@@ -28,6 +29,8 @@ module timestamp_sorter (
     return high_later || (high_equal && (middle_later || (middle_equal && low_later)));
   endfunction
 
+  logic             sorter_enable;
+  logic             sorter_clk;
   logic [15:0]      frame_coarse;
   logic [3:0]       pending;
   logic [1:0]       selected_pixel;
@@ -44,8 +47,20 @@ module timestamp_sorter (
   logic [3:0][1:0]  neighbour_pixel;
   logic [3:0][24:0] neighbour_key;
 
+  // Gate the sorter clock
+  // Every register of the sorter holds its value unless a frame starts, an insert arrives or the
+  // queue or candidate holds work. The gate opens for exactly those cycles.
+  assign sorter_enable = frame_start || insert != 4'd0 || pending != 4'd0 || candidate_valid;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (sorter_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sorter_clk)
+  );
+
   // Frame origin
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sorter_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_coarse <= 16'd0;
     end else if (frame_start) begin
@@ -69,7 +84,7 @@ module timestamp_sorter (
   assign selected_timestamp = timestamp[selected_pixel];
 
   // Queue inserts, one candidate per cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sorter_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 4'd0;
       candidate_valid <= 1'b0;
@@ -86,7 +101,7 @@ module timestamp_sorter (
   // A timestamp below {coarse0, 8'h00} has wrapped, and ordering by {wrapped, timestamp} equals
   // ordering by the offset modulo 2^24 without a subtraction. The candidate has a reset so that
   // no unknown key reaches the list selects after power-up.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sorter_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_pixel <= 2'd0;
       candidate_key <= 25'd0;
@@ -110,7 +125,7 @@ module timestamp_sorter (
   assign neighbour_pixel = {entry_pixel[2:0], 2'd0};
   assign neighbour_key = {entry_key[2:0], 25'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sorter_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 4'd0;
       entry_pixel <= '0;
@@ -129,7 +144,7 @@ module timestamp_sorter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sorter_clk) begin
     if (candidate_valid && !frame_start) begin
       for (int entry = 0; entry < 4; entry++) begin
         if (shift_in[entry]) begin
@@ -165,6 +180,7 @@ module timestamp_sorter (
   assign busy = insert != 4'd0 || pending != 4'd0 || candidate_valid;
 
   // List rules
+
   list_not_full: assert property (@(posedge clk) disable iff (!rst_n)
     candidate_valid && !frame_start |-> !entry_valid[3]);
 
