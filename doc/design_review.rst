@@ -169,3 +169,38 @@ the finding.
      - The figure is 16 cycles (192 ns), and the specification says that the aborts and the
        blind time are not counted.
      - Stated only
+   * - G1
+     - low
+     - Surviving mutant. The accumulate condition of a moment is stuck at 1, so the moment adds in
+       every cycle that the readout branch runs. Outside the pair cycles the popcount output is
+       zero, so the extra cycles add nothing, except when a reset cuts a readout: the popcount
+       stages have no reset and drain into the moment while the branch runs in reset. The next
+       accept clears the moment before any result beat leaves, so no port shows it.
+     - No design change. The accumulator rule (*Tidewater-SPC specification*, section *Clock
+       gating rules*) holds the moments and bins to their pair cycles. On a copy of the RTL
+       with the accumulate condition stuck at 1 it fails in the reset runs of the partition's
+       testbench. Sign-off simulates its mutants on a flattened netlist without register names,
+       where the rule's checker cannot bind, and the ports and gate enables do not differ.
+     - Gating runs of both testbenches on the RTL (``bin_in_band``, ``column_in_pairs``,
+       ``row_in_pairs``). Sign-off mutants 7 and 104 of ``spc_pixel`` stay open
+   * - G2
+     - low
+     - Surviving mutant. ``arm``, the register of ``ctl_arm`` on the always-on branch, loses its
+       reset. The branch runs in reset and the top holds ``ctl_arm`` low there, so the first edge
+       in reset clears it anyway. It differs only if ``ctl_arm`` is high through a reset, where the
+       pixel could trigger in the first cycle after the reset ends rather than the second.
+     - None in the design. The gating rules let every branch run in reset, so they cannot see it.
+       A partition run that holds ``ctl_arm`` high through a reset with a column line high at its
+       end would kill it, but the interface does not state which of the two cycles is right, so no
+       test can require either.
+     - Sign-off mutant 11 of ``spc_pixel`` stays open
+   * - G3
+     - low
+     - Surviving mutant. ``quad_valid``, a stage marker of the validation on the timestamp branch,
+       loses its reset. Its input is held low in reset and the branch runs there, so the first
+       edge in reset clears it. Until that edge only ``validate_busy`` differs, and every gate is
+       open in reset.
+     - None. The timestamp rule cannot tell it apart, because the partition's branches are open in
+       reset by design, to flush the registers without reset. From the first clock edge of a
+       reset the mutant behaves as the design.
+     - Sign-off mutant 95 of ``spc_pixel`` stays open

@@ -270,6 +270,82 @@ Every flop is a scan flop. The partition has 4 chains. The top has 3 chains on `
 on ``reg_clk``. ``scan_in[19:0]`` carry the top's 4 chains first and then 4 per partition.
 Chains never cross a clock domain and never end on a synchronizer's first stage.
 
+Clock gating rules
+~~~~~~~~~~~~~~~~~~
+
+Each gated branch runs only while its logic has work, and the rules below give, for every gate,
+the cycles in which its enable may be high. Each gate rule needs only the ports of its level and
+the enables of the gate cells, so it can be checked on a netlist too. The enable of cycle ``c``
+passes the rising edge that ends cycle ``c``. The rules hold with ``scan_en`` low, since
+``scan_en`` opens every gate.
+
+In the partition the cycles are the partition's, with ``X`` the cycle in which ``px_read`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Gate
+     - Branch
+     - Enable may be high
+   * - ``u_gate_always``
+     - always-on
+     - In every cycle. Its enable is tied high.
+   * - ``u_gate_timestamp``
+     - timestamp: TDC capture, ones count, sticky hit register and the OR tree levels
+     - From the trigger cycle, the cycle before ``sts_trigger``, up to and including the cycle of
+       ``sts_done``
+   * - ``u_gate_readout``
+     - readout: row and mask registers, popcount, accumulators and result port
+     - From the cycle after ``ctl_accept`` up to and including the cycle of the frame's last result
+       beat on ``res_valid`` (6 beats at 32 bins)
+   * - ``u_gate_config``
+     - configuration
+     - In a cycle with ``cfg_sel`` high, in the cycle after it, and in the cycle of ``sts_trigger``,
+       which loads ``TRIGGERS`` and ``LAST_TIME``
+
+Every gated branch of the partition may also run while its ``rst_n`` is low and for the 2 cycles in
+which its ``reset_sync`` still holds the reset after ``rst_n`` rises, so that registers without a
+reset are flushed. With ``ctl_arm`` high, no trigger, no access and no result beat owed, only the
+always-on branch runs.
+
+The accumulators change only when the pixel's row pairs arrive, which you can check on the RTL
+alone. The total and both moments may
+change in cycles ``X + 8`` to ``X + 39``, and bin ``b * G + g`` (row band ``b``) only in cycles
+``X + 8 + 8b`` to ``X + 15 + 8b``. All of them also change when they are cleared, which shows two
+cycles after ``ctl_accept``. In every other cycle, reset included, they hold their value.
+
+At the top, cycles are pin cycles. A unit's gates may be open only within the work that the pins
+show, and every gate other than the always-on ones must be closed once the die has been idle
+for 300 cycles, that is with no column line high, no ``px{p}_*`` strobe, ``ev_valid`` low, no
+register transfer and no reset. This holds in armed idle and with the die stopped. The 300 cycles
+cover the longest ``RECHARGE`` count (255 cycles) before the die is armed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Gates
+     - Enable may be high
+   * - ``u_gate_always`` of the top and of each partition
+     - In every cycle
+   * - ``u_register_port``, and ``u_gate_control``, ``u_gate_access`` and ``u_gate_window_read`` of
+       ``u_control``
+     - From ``reg_req`` rising to 16 cycles after ``reg_ack`` falls, and up to 16 cycles after
+       ``reg_rst_n`` rises
+   * - ``u_mask_store``
+     - From 2 cycles before a ``px{p}_read`` strobe to 36 cycles after it, and during a register
+       transfer for a mask word access
+   * - ``u_validation`` and ``u_sorter``
+     - Up to 96 cycles after a column line of any pixel was high, which covers the frame's
+       triggers, decisions and sort
+   * - Every other gate
+     - Outside an idle die
+
+Every gate of the top may also run while ``rst_n`` is low and for 6 cycles after it rises, which
+covers both levels of reset synchronizers. A gate added to a unit is held by that unit's row, and
+a gate of a new unit by the idle rule until it gets a row of its own.
+
 Boundary budgets
 ----------------
 

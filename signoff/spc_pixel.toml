@@ -70,7 +70,10 @@ files = [
   "tb/spc_tb_pkg.sv",
   "tb/spc_tests_pkg.sv",
   "tb/spc_port_checks.sv",
-  "tb/spc_tb.sv"
+  "tb/spc_tb.sv",
+  "tests/gating/spc_gate_probe.sv",
+  "tests/gating/spc_pixel_gating.sv",
+  "tests/gating/spc_top_gating.sv"
 ]
 plusargs = [
   "+test=workload",
@@ -85,5 +88,31 @@ plusargs = [
   "+test=reset_both",
   "+test=random +seed=1",
   "+test=random +seed=2"
+]
+timescale = "1ns/1ps"
+
+# The clock gating rules, bound into the design. The main bench may not reach inside the design, so the
+# rules run in a copy of its runs, which mutants and coverage take.
+[[extra_bench]]
+top = "spc_pixel_tb"
+files = [
+  "tb/spc_bench_if.sv",
+  "tb/spc_tb_pkg.sv",
+  "tb/spc_pixel_tb.sv",
+  "tests/gating/spc_gate_probe.sv",
+  "tests/gating/spc_pixel_gating.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=reset +seed=1",
+  "+test=reset +seed=2",
+  "+test=frames",
+  "+test=config",
+  "+test=credit",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=reset +seed=3 +test_mode",
+  "+test=random +seed=4 +test_mode"
 ]
 timescale = "1ns/1ps"

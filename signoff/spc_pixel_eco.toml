@@ -65,7 +65,10 @@ files = [
   "build/eco/src/tb/spc_tb_pkg.sv",
   "build/eco/src/tb/spc_tests_pkg.sv",
   "build/eco/src/tb/spc_port_checks.sv",
-  "build/eco/src/tb/spc_tb.sv"
+  "build/eco/src/tb/spc_tb.sv",
+  "tests/gating/spc_gate_probe.sv",
+  "tests/gating/spc_pixel_gating.sv",
+  "tests/gating/spc_top_gating.sv"
 ]
 plusargs = [
   "+test=workload +inhibit",
@@ -127,3 +130,30 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1615
+
+# The clock gating rules, bound into the design. The main bench may not reach inside the design, so the
+# rules run in a copy of its runs, which mutants and coverage take.
+[[extra_bench]]
+top = "spc_pixel_tb"
+files = [
+  "build/eco/src/tb/spc_bench_if.sv",
+  "build/eco/src/tb/spc_tb_pkg.sv",
+  "build/eco/src/tb/spc_pixel_tb.sv",
+  "tests/gating/spc_gate_probe.sv",
+  "tests/gating/spc_pixel_gating.sv"
+]
+plusargs = [
+  "+test=workload +inhibit",
+  "+test=inhibit",
+  "+test=reset +seed=1",
+  "+test=reset +seed=2",
+  "+test=frames",
+  "+test=config",
+  "+test=credit",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=reset +seed=3 +test_mode",
+  "+test=random +seed=4 +test_mode"
+]
+timescale = "1ns/1ps"

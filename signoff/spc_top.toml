@@ -108,3 +108,33 @@ reason = "each domain's ready flag, cleared by its own reset, into a bit_sync of
 scheme = "qualified"
 from = ["u_register_port.hold_address", "u_register_port.hold_write", "u_register_port.hold_write_data", "u_register_port.read_hold"]
 reason = "request and read data are held from before the synchronized request or acknowledge that enables their capture until the handshake ends"
+
+# The clock gating rules, bound into the design. The main bench may not reach inside the design, so the
+# rules run in a copy of its runs, which mutants and coverage take.
+[[extra_bench]]
+top = "spc_tb"
+files = [
+  "tb/spc_bench_if.sv",
+  "tb/spc_tb_pkg.sv",
+  "tb/spc_tests_pkg.sv",
+  "tb/spc_port_checks.sv",
+  "tb/spc_tb.sv",
+  "tests/gating/spc_gate_probe.sv",
+  "tests/gating/spc_pixel_gating.sv",
+  "tests/gating/spc_top_gating.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=stalls",
+  "+test=registers",
+  "+test=bands",
+  "+test=validation",
+  "+test=order",
+  "+test=saturation",
+  "+test=reset_core",
+  "+test=reset_register",
+  "+test=reset_both",
+  "+test=random +seed=1",
+  "+test=random +seed=2"
+]
+timescale = "1ns/1ps"

@@ -126,3 +126,33 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The clock gating rules, bound into the design. The main bench may not reach inside the design, so the
+# rules run in a copy of its runs, which mutants and coverage take.
+[[extra_bench]]
+top = "spc_tb"
+files = [
+  "build/eco/src/tb/spc_bench_if.sv",
+  "build/eco/src/tb/spc_tb_pkg.sv",
+  "build/eco/src/tb/spc_tests_pkg.sv",
+  "build/eco/src/tb/spc_port_checks.sv",
+  "build/eco/src/tb/spc_tb.sv",
+  "tests/gating/spc_gate_probe.sv",
+  "tests/gating/spc_pixel_gating.sv",
+  "tests/gating/spc_top_gating.sv"
+]
+plusargs = [
+  "+test=workload +inhibit",
+  "+test=stalls",
+  "+test=registers",
+  "+test=bands",
+  "+test=validation",
+  "+test=order",
+  "+test=saturation",
+  "+test=inhibit +seed=2",
+  "+test=reset_core",
+  "+test=reset_register",
+  "+test=reset_both",
+  "+test=random +seed=1"
+]
+timescale = "1ns/1ps"
