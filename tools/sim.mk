@@ -4,7 +4,8 @@ SIM_DIR := $(BUILD)/sim
 SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_RTL = rtl/spc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/pixel/*.sv)) \
           $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.sv))
-SIM_TB := tb/spc_bench_if.sv tb/spc_tb_pkg.sv tb/spc_tests_pkg.sv tb/spc_port_checks.sv tb/spc_tb.sv
+SIM_TB := tb/spc_bench_if.sv tb/spc_tb_pkg.sv tb/spc_tests_pkg.sv tb/spc_port_checks.sv tb/spc_tb.sv \
+          tests/gating/spc_gate_probe.sv tests/gating/spc_pixel_gating.sv tests/gating/spc_top_gating.sv
 SIM_RUNS := workload stalls registers bands validation order saturation reset_core reset_register reset_both \
             random-1 random-2
 TEST ?= workload
