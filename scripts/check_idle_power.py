@@ -34,7 +34,8 @@ parser.add_argument("--idle-activity", help="SAIF of the idle window; simulated 
 parser.add_argument("--load-activity", help="SAIF of the workload window; simulated if left out")
 parser.add_argument("--idle-cycles", type=int, default=4000)
 parser.add_argument("--period-ns", type=float, default=12.0)
-parser.add_argument("--limit", type=float, default=0.15)
+parser.add_argument("--limit", type=float, default=0.15, help="the specification's limit")
+parser.add_argument("--target", type=float, default=0.10, help="the release's target, below the limit")
 parser.add_argument("--coverage", type=float, default=0.95, help="least share of pins with simulated activity")
 parser.add_argument("--timeout", type=int, default=3600)
 parser.add_argument("--out", type=Path, required=True)
@@ -294,7 +295,10 @@ if totals["load"] <= 0:
     fail(CHECK, "the workload gives no standard-cell power")
 ratio = totals["idle"] / totals["load"]
 figure = (f"armed idle {ratio:.1%} of the sustained workload ({totals['idle']:.3f} of {totals['load']:.3f} mW "
-          f"standard-cell power, limit {options.limit:.0%})")
+          f"standard-cell power, limit {options.limit:.0%}, target {options.target:.0%})")
 if ratio > options.limit:
     fail(CHECK, figure)
+print(f"{CHECK}: within the limit of {options.limit:.0%}", flush=True)
+if ratio > options.target:
+    fail(CHECK, f"{figure}: over the target")
 print(f"{CHECK}: PASS {figure}", flush=True)

@@ -90,6 +90,15 @@ check-idle-power:
 	  --pixel-def $(IDLE_POWER_PIXEL_DEF) --top-netlist $(IDLE_POWER_TOP_NETLIST) --top-spef '$(IDLE_POWER_TOP_SPEF)' \
 	  --top-def $(IDLE_POWER_TOP_DEF) --out $(IDLE_POWER_OUT)
 
+# Power of the check's layouts by level and cell class, from the check's own activity
+POWER_BREAKDOWN_OUT ?= $(IDLE_POWER_OUT)/breakdown
+power-breakdown:
+	@$(CHECK_PYTHON) scripts/power_breakdown.py --check-out $(IDLE_POWER_OUT) --pixel-sdc constraints/spc_pixel_func.sdc \
+	  --top-sdc constraints/spc_top_func.sdc --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEF) --libs $(call KIT_LIB,$(IDLE_POWER_CORNER)) \
+	  --macro-lefs $(IDLE_POWER_MACRO_LEFS) --macro-libs $(IDLE_POWER_MACRO_LIBS) --rc $(KIT_RC) --jobs $(THREADS) \
+	  --out $(POWER_BREAKDOWN_OUT)
+.PHONY: power-breakdown
+
 # The workload's activity stands in for the idle run, with no clock gated.
 # The case reads the layouts that the check measured.
 IDLE_POWER_SEEN := $(IDLE_POWER_OUT)/inputs
@@ -100,6 +109,15 @@ IDLE_POWER_CASE = $(IDLE_POWER) --pixel-netlist $(IDLE_POWER_SEEN)/pixel_netlist
   --load-activity $(IDLE_POWER_OUT)/load.saif --out $(CHECKS)/cases/idle_power
 IDLE_POWER_CASE_NAME := idle_power: the workload given as the idle run
 
+# The measured idle run against a target of 1%, inside the limit and over the target
+IDLE_POWER_TARGET_CASE = $(IDLE_POWER) --pixel-netlist $(IDLE_POWER_SEEN)/pixel_netlist.v \
+  --pixel-spef '$(wildcard $(IDLE_POWER_SEEN)/pixel_spef.spef)' --pixel-def $(IDLE_POWER_SEEN)/pixel_def.def \
+  --top-netlist $(IDLE_POWER_SEEN)/top_netlist.v --top-spef '$(wildcard $(IDLE_POWER_SEEN)/top_spef.spef)' \
+  --top-def $(IDLE_POWER_SEEN)/top_def.def --idle-activity $(IDLE_POWER_OUT)/idle.saif \
+  --load-activity $(IDLE_POWER_OUT)/load.saif --out $(CHECKS)/cases/idle_power_target --target 0.01
+IDLE_POWER_TARGET_CASE_NAME := idle_power: the measured idle run against a 1% target
+
 check-idle-power-cases:
 	@test -f $(IDLE_POWER_OUT)/load.saif || { echo "idle_power: run make check-idle-power first for its activity"; exit 1; }
 	$(call expect_fail,$(IDLE_POWER_CASE),^idle_power: FAIL armed idle [0-9.]+% of the sustained,$(IDLE_POWER_CASE_NAME))
+	$(call expect_fail,$(IDLE_POWER_TARGET_CASE),^idle_power: FAIL armed idle [0-9.]+% .*: over the target,$(IDLE_POWER_TARGET_CASE_NAME))

@@ -22,7 +22,8 @@ def say(text):
 def read_result(path):
     if not path.exists():
         raise ValueError(f"{path} was not written")
-    found = {"drivers": None, "unannotated": [], "sinks": [], "gates": {}, "boundary": [], "pins": [], "done": False}
+    found = {"drivers": None, "unannotated": [], "sinks": [], "gates": {}, "boundary": [], "pins": [], "clock_pins": [],
+             "balance": {}, "done": False}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split("\t")
         try:
@@ -38,6 +39,10 @@ def read_result(path):
                 found["boundary"].append(tuple(words[1:]))
             elif words[0] == "pin" and len(words) == 6:
                 found["pins"].append((words[1], words[2], words[3], int(words[4]), int(words[5])))
+            elif words[0] == "clock_pin" and len(words) == 5:
+                found["clock_pins"].append((words[1], words[2], float(words[3]), float(words[4])))
+            elif words[0] == "balance" and len(words) == 5:
+                found["balance"][words[1]] = (int(words[2]), float(words[3]), float(words[4]))
             elif words == ["done"]:
                 found["done"] = True
             else:
@@ -50,6 +55,8 @@ def read_result(path):
         raise ValueError(f"{path} has no annotation count")
     if not found["sinks"]:
         raise ValueError(f"{path} lists no clock pins")
+    if not found["clock_pins"] or {pin[0] for pin in found["clock_pins"]} != set(found["balance"]):
+        raise ValueError(f"{path} gives no partition clk pin arrival or balance for some copy")
     return found
 
 
@@ -170,8 +177,15 @@ def number(value):
     return f"{'-':>8}" if value is None else f"{value:>8.3f}"
 
 
-def corner_section(mode, corner, branches, boundary, notes, args):
+def corner_section(mode, corner, branches, boundary, notes, clock_pins, balance, args):
     lines = [f"{mode} at {corner}, clock {args.clock}", ""]
+    header = f"{'partition':<12}{'clk arrival':>12}{'balance cells':>15}{'balance delay':>15}  first cell inside"
+    lines += [header, "-" * len(header)]
+    for copy, cell, early, late in clock_pins:
+        count, start_early, start_late = balance[copy]
+        added = middle(early, late) - middle(start_early, start_late)
+        lines.append(f"{copy:<12}{middle(early, late):>12.3f}{count:>15}{added:>15.3f}  {cell}")
+    lines.append("")
     header = f"{'level':<10}{'branch':<22}{'gates':>6}{'clock pins':>11}{'minimum':>9}{'mean':>9}{'maximum':>9}{'skew':>9}"
     lines += [header, "-" * len(header)]
     for level, branch, gates, count, low, mean, high, skew in branches:
@@ -211,6 +225,7 @@ def main():
     parser.add_argument("--gate-leaf", default="u_cell", help="instance name of the cell inside the gate wrapper")
     parser.add_argument("--macro-cell", required=True, help="the SRAM cell, whose clock pins form a branch")
     parser.add_argument("--pixel-gates", nargs="+", required=True)
+    parser.add_argument("--balance-cell", default="*_balance*", help="name pattern of the partition clk pins' balance buffers")
     parser.add_argument("--top-units", nargs="+", required=True)
     parser.add_argument("--boundary", nargs="+", required=True, help="prefixes of the boundary pin groups")
     parser.add_argument("--limit", type=float, default=0.300, help="farthest boundary register from the joint mean, ns")
@@ -241,6 +256,7 @@ def main():
 
     # Trace the tree and the boundary at each corner in its own session
     os.environ.update(CLOCK_NAME=args.clock, CLOCK_GATE_CELL=args.gate_cell, CLOCK_GATE_OUTPUT=args.gate_output,
+                      CLOCK_BALANCE_CELL=args.balance_cell,
                       CLOCK_BOUNDARY=" ".join(args.boundary))
     say(f"tracing {args.clock} in {args.mode} at {', '.join(args.corners)} from {args.sdc}")
     failures, sections, summaries = [], [], []
@@ -269,7 +285,8 @@ def main():
             arrivals = {sink[0]: middle(sink[3], sink[4]) for sink in found["sinks"]}
             boundary, more, notes = boundary_table(found, arrivals, args)
             failures += [f"{where}: {problem}" for problem in problems + more]
-            sections += corner_section(args.mode, corner, branches, boundary, notes, args)
+            sections += corner_section(args.mode, corner, branches, boundary, notes, found["clock_pins"],
+                                       found["balance"], args)
             measured = [row for row in branches if row[3]]
             if not measured:
                 continue

@@ -100,6 +100,33 @@ proc boundary {instance pin side role cells} {
   }
 }
 
+# Read each copy's clock arrival at the first cell inside its clk pin
+foreach instance $instances {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input && is_hierarchical == 0"]
+  set loads [lmap load $loads { if {[string first "$instance/" [get_full_name $load]] != 0} continue; set load }]
+  if {![llength $loads]} { error "$label no cell inside $instance on its clk pin" }
+  set times [arrival [lindex $loads 0]]
+  if {![llength $times]} { error "$label no rising $clock_name arrival inside $instance/clk" }
+  emit clock_pin $instance [get_full_name [lindex $loads 0]] {*}$times
+
+  # Walk back through the balance buffers in front of the pin
+  set count 0
+  set start [lindex $loads 0]
+  set net [get_nets -quiet -of_objects [get_pins $instance/clk]]
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match $::env(CLOCK_BALANCE_CELL) [get_full_name $cell]]} break
+    set start [get_pins -of_objects $cell -filter "direction == input"]
+    set net [get_nets -of_objects $start]
+    incr count
+  }
+  set times [arrival $start]
+  if {![llength $times]} { error "$label no rising $clock_name arrival at [get_full_name $start]" }
+  emit balance $instance $count {*}$times
+}
+
 # Trace the boundary of each copy
 foreach instance $instances {
   set count 0

@@ -62,4 +62,4 @@ puts "idle_power_pins $annotated $unannotated"
 
 # Report the groups, macros and pads apart
 report_power
-report_power -format json > $::env(POWER_JSON)
+report_power -format json -digits 6 > $::env(POWER_JSON)
