@@ -346,6 +346,10 @@ Every gate of the top may also run while ``rst_n`` is low and for 6 cycles after
 covers both levels of reset synchronizers. A gate added to a unit is held by that unit's row, and
 a gate of a new unit by the idle rule until it gets a row of its own.
 
+A gate that sits behind another gate of its unit (the mask store's pin and capture gates, the
+FIFO's entry gates, the event builder's slot and data gates and each lane's storage gates) may be
+open only in a cycle in which the gate in front of it is open, in reset too.
+
 Boundary budgets
 ----------------
 

@@ -90,6 +90,55 @@ module spc_top_gating (
     return ANY;
   endfunction
 
+  // Gates that sit behind another gate of their unit, and the part of the path that names that gate
+  typedef struct {
+    string child;
+    string parent;
+  } nest_t;
+
+  nest_t nests[] = '{
+    '{"u_mask_store.u_gate_pins.", "u_mask_store.u_gate_stage."},
+    '{"u_mask_store.g_capture", "u_mask_store.u_gate_stage."},
+    '{"u_fifo.g_store", "u_fifo.u_control_gate."},
+    '{"u_builder.g_slot", "u_builder.u_control_gate."},
+    '{"u_builder.u_data_gate.", "u_builder.u_control_gate."},
+    '{"u_lane.g_", "u_lane.u_lane_gate."},
+    '{"u_lane.u_summary", "u_lane.u_lane_gate."},
+    '{"u_lane.u_total_gate.", "u_lane.u_lane_gate."}
+  };
+  int child_gates[$];
+  int parent_gates[$];
+
+  // Position just after the first occurrence of a part, or -1
+  function automatic int after(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return i + part.len();
+    return -1;
+  endfunction
+
+  // Pair each nested gate with its parent, which shares the path up to the nest's common part
+  function automatic void find_nests();
+    foreach (gates[i]) begin
+      string name = gate_name[gates[i]];
+      foreach (nests[n]) begin
+        int at = after(name, nests[n].child);
+        string scope;
+        int parent = -1;
+        if (at < 0) continue;
+        scope = name.substr(0, at - nests[n].child.len() - 1);
+        foreach (gates[j])
+          if (after(gate_name[gates[j]], {scope, nests[n].parent}) == scope.len() + nests[n].parent.len())
+            parent = gates[j];
+        if (parent < 0) $fatal(1, "gating: no gate %s%s in front of %s", scope, nests[n].parent, name);
+        child_gates.push_back(gates[i]);
+        parent_gates.push_back(parent);
+        break;
+      end
+    end
+    $display("gating: %s has %0d gates behind another gate", block, child_gates.size());
+    if (child_gates.size() == 0) $fatal(1, "gating: no nested gate found below %s", block);
+  endfunction
+
   initial block = parent_of($sformatf("%m"));
 
   always @(negedge rst_n) core_reset_fell = 1;
@@ -110,6 +159,14 @@ module spc_top_gating (
       found = 1;
       if (gates.size() == 0) $fatal(1, "gating: no clock gate probed below %s", block);
       else $display("gating: %s checked with %0d gates", block, gates.size());
+      find_nests();
+    end
+
+    // A gate behind another may open only with it, or its registers would miss the edge
+    foreach (child_gates[k]) begin
+      nested_in_parent : assert (!gate_open[child_gates[k]] || gate_open[parent_gates[k]])
+        else $fatal(1, "gating: gate %s open in cycle %0d while %s in front of it is closed",
+                    gate_name[child_gates[k]], cycle, gate_name[parent_gates[k]]);
     end
 
     // Ages of the last reset, transfer, readout, column line, strobe and event beat
