@@ -164,9 +164,26 @@ foreach {even odd} $srams x $pair_x node $pair_nodes {
 }
 puts $report "SRAM branch: gate [$sram_gate getName] at the spine root, tree along y [um $row_y] to [llength $sram_pins] pins"
 
+# Hang the region gates on the spine root
+# A region gate feeds gates along the whole die, so a tree from a tap would end later than the
+# tap's other sinks. From the root it starts a whole spine earlier, and the boundary balance
+# delays the registers below it that end early.
+set region_gates {}
+foreach name $root_region_gates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "clock: no region gate $name" }
+  if {[lsearch -exact $sinks [$inst findITerm CLK]] < 0} { error "clock: the region gate $name is not fed from clk" }
+  $inst setLocation [dbu [expr {$root_x + 4.0}]] [dbu $spine_y]
+  $inst setPlacementStatus PLACED
+  lappend built $inst
+  [$inst findITerm CLK] connect $root_net
+  lappend region_gates $inst
+}
+puts $report "region gates on the spine root: [lmap inst $region_gates { $inst getName }]"
+
 # Hang the other sinks on their nearest taps
 foreach iterm $sinks {
-  if {[$iterm getInst] eq $sram_gate} continue
+  if {[$iterm getInst] eq $sram_gate || [$iterm getInst] in $region_gates} continue
   set box [$iterm getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set best 0
@@ -178,6 +195,25 @@ foreach iterm $sinks {
 foreach tap $taps net $tap_nets x $tap_x {
   puts $report "tap [$tap getName] x [um $x] sinks [expr {[llength [$net getITerms]] - 1}]"
 }
+
+# Drop the taps that no sink reached, and drive the others with a smaller buffer
+# Behind the region gates a tap feeds a few gates and a partition pin, and the
+# 16x buffer's own power ran in armed idle whatever it drove.
+set tap_master [[ord::get_db] findMaster $clock_tap_buffer]
+set kept {}
+foreach tap $taps net $tap_nets {
+  if {[llength [$net getITerms]] > 1} {
+    $tap swapMaster $tap_master
+    lappend kept $tap $net
+    continue
+  }
+  puts $report "tap [$tap getName] removed, no sinks"
+  set built [lmap inst $built { if {$inst eq $tap} continue; set inst }]
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $net
+}
+set taps [dict keys $kept]
+set tap_nets [dict values $kept]
 
 # Keep the hand-built cells
 set_dont_touch [get_cells [lmap inst $built { $inst getName }]]
@@ -203,6 +239,18 @@ proc feeds_gate {net} {
   return 0
 }
 set waiting [gated_nets $block $sram_gate]
+
+# Build the always-on branch in a pass of its own
+# Its 38 registers lie across the middle band, and built with the gated trees it took 21
+# buffers of up to 16x, about 0.4 mW in armed idle. Smaller cells in smaller clusters
+# serve it, and keep its clock pins within sign-off's 150 ps of slew at tt.
+set always_gate u_gate_always.u_cell
+set always_net [[[$block findInst $always_gate] findITerm GCLK] getNet]
+set waiting [lmap net $waiting { if {$net eq $always_net} continue; set net }]
+puts $report "always-on pass over [$always_net getName]"
+clock_tree_synthesis -clk_nets [$always_net getName] -root_buf sky130_fd_sc_hd__clkbuf_4 \
+  -buf_list $always_tree_buffers -tree_buf $always_tree_buffers -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 150
 set passes {}
 while {[llength $waiting]} {
   set ready [lmap net $waiting { if {[feeds_gate $net] && [llength $passes] == 0} continue; set net }]
@@ -211,11 +259,18 @@ while {[llength $waiting]} {
   set waiting [lmap net $waiting { if {$net in $ready} continue; set net }]
 }
 lappend passes [concat [lmap net $tap_nets { $net getName }] [list [[[$block findBTerm reg_clk] getNet] getName]]]
-foreach nets $passes {
+foreach nets [lrange $passes 0 end-1] {
   puts $report "tree pass over [llength $nets] nets"
   clock_tree_synthesis -clk_nets $nets -root_buf $clock_trunk_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 }
+
+# Build the tap trees of smaller buffers
+# Behind the region gates they reach a few gates and pins each, and they run in armed idle.
+puts $report "tap pass over [llength [lindex $passes end]] nets"
+clock_tree_synthesis -clk_nets [lindex $passes end] -root_buf sky130_fd_sc_hd__clkbuf_8 -buf_list $idle_tree_buffers \
+  -tree_buf $idle_tree_buffers -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
 # Balance the partition clock pins

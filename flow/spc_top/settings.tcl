@@ -38,6 +38,10 @@ set repair_margin 30
 
 # Clock tree
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+# The trees that run in armed idle, from the taps and the always-on gate, are built of these
+set idle_tree_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set always_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set trunk_buffers 2
 set trunk_first 20.0
@@ -63,6 +67,8 @@ set boundary_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 # Sign-off allows port registers 0.5 ns from the mean; balance them to within 0.2
 set port_tolerance 0.2
 set sram_spine_gap 8.0
+# The mask store's stage gate feeds the capture gates beside all eight SRAMs
+set root_region_gates {u_mask_store.u_gate_stage.u_cell}
 set sram_leaf_gap 4.0
 set hold_margin 0.1
 # Hold is repaired again on extracted wires after the routed boundary balance,
