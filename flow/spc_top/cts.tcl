@@ -242,8 +242,9 @@ set waiting [gated_nets $block $sram_gate]
 
 # Build the always-on branch in a pass of its own
 # Its 38 registers lie across the middle band, and built with the gated trees it took 21
-# buffers of up to 16x, about 0.4 mW in armed idle. Smaller cells in smaller clusters
-# serve it, and keep its clock pins within sign-off's 150 ps of slew at tt.
+# buffers of up to 16x, about 0.4 mW in armed idle. Smaller cells in clusters of 12 serve
+# it. With 2x cells in wider clusters its clock pins saw 159 ps of slew at tt, over
+# sign-off's 150 ps.
 set always_gate u_gate_always.u_cell
 set always_net [[[$block findInst $always_gate] findITerm GCLK] getNet]
 set waiting [lmap net $waiting { if {$net eq $always_net} continue; set net }]
@@ -325,14 +326,16 @@ for {set round 1} {$round <= $boundary_rounds} {incr round} {
   detailed_placement
 }
 
-# Balance the event port registers
+# Balance the event and scan port registers
 # Sign-off holds the registers on the top's ports near the mean clock arrival of
 # the top's registers. The correction lanes' storage sits two gates deep and the
 # partition side is held late, so the mean rises, and the event FIFO's port
 # registers, near the root, fall early. They are delayed toward the mean, one
-# buffer a round, against a target read once.
+# buffer a round, against a target read once. The ends of the scan chains count
+# too, and an end that the stitch puts among the SRAM pin registers, below the
+# stage gate on the spine root, lay 0.79 ns early.
 set port_names {}
-foreach port [get_ports ev_*] {
+foreach port [get_ports {ev_* scan_in* scan_out*}] {
   if {[get_property $port direction] eq "input"} {
     set cells [get_fanout -from $port -endpoints_only -only_cells]
   } else {
@@ -345,7 +348,7 @@ foreach port [get_ports ev_*] {
 }
 set arrivals [lmap pin [dict values $::register_pins] { clock_pin_arrival $pin ss }]
 set port_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts $report "port registers: [dict size $port_names] on ev_*, target [format %.3f $port_target] ns at ss"
+puts $report "port registers: [dict size $port_names] on the event and scan ports, target [format %.3f $port_target] ns at ss"
 for {set round 1} {$round <= $boundary_rounds} {incr round} {
   set needs {}
   foreach name [dict keys $port_names] {

@@ -55,9 +55,10 @@ set clock_balance_tolerance 0.08
 set clock_balance_rounds 9
 # The partition pins are held this far after the latest pin, because the top's
 # latest boundary registers (the configuration write data behind the access
-# gate) lie about 0.5 ns after the partitions' mean at ss and cannot be made
-# earlier by buffers. The early ones are delayed up to the new mean instead.
-set clock_pin_lag 0.35
+# gate, and the always-on registers behind their tree of small buffers) lie up
+# to 0.5 ns after the partitions' mean at ss and cannot be made earlier by
+# buffers. The early ones are delayed up to the new mean instead.
+set clock_pin_lag 0.45
 # A buffer in front of a boundary branch adds 0.15 to 0.25 ns at ss, so a
 # register within 0.08 ns of its target is left alone.
 set boundary_prefixes {ctl_ sts_ mask_ res_ cfg_}
