@@ -8,13 +8,9 @@ eight mask SRAMs and the die logic. You receive both levels, and the partition o
 as layout, abstract, timing views, netlists, parasitics, constraints, port budgets and pin orders
 from ``make handoff``. This guide gives what you need to place, connect, time and test them.
 
-Figures name the run that produced them. Runs are recorded under ``runs/``. The figures of the
-top's clock arrival below come from the layout of ``spc_top-signoff-2``. The final top
-(``spc_top-signoff-4``) holds the four partition ``clk`` pins 0.35 ns after the latest of them and
-balances the top's boundary registers to within 0.170 ns of each partition's mean register
-arrival at ss (0.065 ns at ff), at an insertion delay of 6.28 ns, so read the arrivals from its
-views and clock report rather than from the tables here. The floorplan, the grid and the budgets
-do not depend on it.
+Figures name the run that produced them. Runs are recorded under ``runs/``. Every figure of the
+layout in this guide comes from the release build of release 1.1, run ``release-4``: a clean
+checkout that built both levels and the late change from the RTL and signed them off.
 
 Partition placements
 --------------------
@@ -22,8 +18,8 @@ Partition placements
 The partition is 880 x 193.12 um. The four copies sit in a row under the 30-um north band of top
 rows, all in the same orientation, so one pin order, one abstract and one set of budgets serves
 every copy. The pitch is 20 of the top's met4 strap pitches of 45.08 um, and each channel holds
-one met4 supply pair of the top. The positions below are the lower left corners read from the
-top's floorplan report of the ``spc_top-signoff-2`` layout.
+one met4 supply pair of the top. The positions below are the lower left corners that
+``make check-channels`` read from the final layout of ``release-4``.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +88,7 @@ The top's met5 grid runs east to west in pairs of 6-um straps at a pitch of 54.4
 copy it crosses the partition's straps with three ``VPWR`` straps (centres at y = 1094.28,
 1148.68 and 1203.08 um) and four ``VGND`` straps (y = 1067.08, 1121.48, 1175.88 and 1230.28 um),
 and a via stack joins met5 to met4 at every crossing of the same net. The final DEF of the
-``spc_top-signoff-2`` layout holds 45 ``VPWR`` and 64 ``VGND`` of these stacks over every copy.
+``release-4`` layout holds 45 ``VPWR`` and 64 ``VGND`` of these stacks over every copy.
 The top also adds a met4 pair in each channel and its own met4 straps and met1 rails in its
 rows. Each met5 strap is fed at both ends, on the west and east die edges, where the top has 34
 ``VPWR`` and 32 ``VGND`` supply pins (listed with their positions in ``spc_top_pins.csv``). The
@@ -100,7 +96,7 @@ SRAMs join the grid through four 10-um met5 straps laid on their ring sides.
 
 The static drop of 3% per rail is shared as 1% in the partition and 2% at the top, because the
 drops of the two levels add. Each SRAM counts as 5 mW. The figures below come from the sign-off
-reports of ``spc_pixel-signoff-1`` and ``spc_top-signoff-2``, read by ``make check-ir-split``.
+reports of both levels in ``release-4``, read by ``make check-ir-split``.
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +106,17 @@ reports of ``spc_pixel-signoff-1`` and ``spc_top-signoff-2``, read by ``make che
      - Partition (1%)
      - Top (2%)
      - Sum (3%)
-     - Power at tt, workload
+     - Power in the drop analysis
    * - ``VGND``
-     - 0.010%
+     - 0.011%
      - 0.321%
-     - 0.331%
-     - 2.05 mW a partition
+     - 0.332%
+     - 4.96 mW a partition
    * - ``VPWR``
-     - 0.007%
-     - 0.320%
-     - 0.327%
-     - 65.1 mW the top with its macros
+     - 0.008%
+     - 0.321%
+     - 0.329%
+     - 74.7 mW the top with its macros
 
 The SRAM power is the 5 mW allowance, not a measurement, so the top's drop is an estimate.
 
@@ -150,7 +146,8 @@ ss_100C_1v60 for setup and at ff_n40C_1v95 for hold.
 The partition's ``clk`` pin feeds four gated branches behind one gate each, so every register
 sits the same gate delay from the pin. Its timing views carry the latency from ``clk`` to its
 registers as clock tree paths. The table gives them at an input slew of 0 ns, and the mean
-arrival that sign-off measured in ``spc_pixel-signoff-1`` with its own pin slew.
+arrival that sign-off measured with its own pin slew (``spc_pixel-signoff-1``; ``release-4``
+measured 1.856 ns at ss on the same partition).
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +170,90 @@ arrival that sign-off measured in ``spc_pixel-signoff-1`` with its own pin slew.
      - 0.642
      - 0.679
 
-The top balances the four partition ``clk`` pins so that each copy's registers meet the top's
-own. In ``clocks-2`` (on the ``spc_top-signoff-2`` layout) the pins were reached at 3.923, 3.917,
-3.790 and 3.929 ns at ss, and the copies' registers at means of 5.473, 5.536, 5.514 and 5.534 ns
-(1.992, 2.007, 1.991 and 2.010 ns at ff). The top's sign-off in ``spc_top-signoff-2`` gives a
-mean of 5.486 ns over the top's own registers at ss. The mask capture registers of pixels 0 and
-3 lay up to 0.454 ns early at ss in that layout. The final layout balances them (run
-``spc_top-cts-4`` and ``spc_top-idle-1``).
+The top's ``clk`` climbs from its pin through a trunk of two buffers to a spine root between the
+SRAM row and the partitions, and a spine of three levels carries it to the taps, from which the
+tree builder reaches the gates and the partition pins. The SRAM gate and the mask store's stage
+gate hang on the spine root. The top holds the four partition ``clk`` pins 0.45 ns after the
+latest of them as the tree built them, with balance buffers in front of the earlier ones, and
+delays its early boundary registers to each copy's mean register arrival. The tables give the
+release layout's clock arrival at each partition ``clk`` pin (at the first cell inside it) and
+the balance buffers in front of it, and the boundary balance, from the clock branch check of
+``release-4`` on extracted parasitics of both levels. Arrivals lie midway between their early and
+late values under the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Copy
+     - ``clk`` arrival, ss (ns)
+     - Balance, ss
+     - ``clk`` arrival, ff (ns)
+     - Balance, ff
+   * - ``u_pixel0``
+     - 4.545
+     - 8 buffers, 1.459 ns
+     - 1.625
+     - 0.515 ns
+   * - ``u_pixel1``
+     - 4.557
+     - 2 buffers, 0.418 ns
+     - 1.615
+     - 0.153 ns
+   * - ``u_pixel2``
+     - 4.788
+     - 3 buffers, 0.584 ns
+     - 1.676
+     - 0.210 ns
+   * - ``u_pixel3``
+     - 4.646
+     - 8 buffers, 1.476 ns
+     - 1.656
+     - 0.519 ns
+
+Each copy's registers then lie at the pin's arrival plus the partition's own tree. Boundary
+registers are the top's registers that launch or capture on a copy's ``ctl_``, ``sts_``,
+``mask_``, ``res_`` and ``cfg_`` pins, and the joint mean is taken over both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Copy
+     - Joint mean, ss (ns)
+     - Farthest, ss (ns)
+     - Joint mean, ff (ns)
+     - Farthest, ff (ns)
+   * - ``u_pixel0``
+     - 6.361
+     - 0.228
+     - 2.265
+     - 0.088
+   * - ``u_pixel1``
+     - 6.381
+     - 0.207
+     - 2.264
+     - 0.089
+   * - ``u_pixel2``
+     - 6.586
+     - 0.237
+     - 2.329
+     - 0.090
+   * - ``u_pixel3``
+     - 6.452
+     - 0.136
+     - 2.297
+     - 0.058
+   * - all copies
+     - 6.443
+     - 0.287
+     - 2.288
+     - 0.092
+
+The farthest register lies within 0.300 ns of its joint mean at both corners, the bar that
+``make check-clock-branches`` holds, and within the plan's 0.100 ns at ff only. The top's own
+registers see 5.26 to 6.73 ns of insertion at ss and 1.86 to 2.38 ns at ff, and the SRAM clock
+pins 3.92 ns at ss.
 
 Port budgets
 ------------
@@ -214,11 +288,10 @@ arrival at the partition's registers, and every minimum delay is 0 ns.
      - 40% of 12.0 ns
 
 Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF. The partition's port
-registers lie within 66 ps of its mean arrival at ss (``spc_pixel-signoff-1``), so the budget
-holds for each of them. Flat timing of both levels with extracted parasitics of all four copies
-(``flat-2``) met setup by 0.221 ns at ss and hold by 0.079 ns at ff in the functional mode, and
-the paths across the boundary kept more than 1 ns of setup slack at ss, which confirms the
-split.
+registers lie within 66 ps of its mean arrival at ss (``release-4``), so the budget holds for
+each of them. Flat timing of both levels with extracted parasitics of all four copies
+(``release-4``) met setup by 0.221 ns at ss and hold by 0.107 ns at ff over all nine mode and
+corner runs, which confirms the split.
 
 Top ports
 ---------
@@ -358,7 +431,7 @@ synthesizes it and edits the routed partition, and leaves the database, netlist,
 ``build/eco/spc_pixel/final/`` and, with ``eco-pixel-views``, the abstract and timing views in
 ``build/eco/spc_pixel/views/``, under the frozen partition's file names. The second merges that
 GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. Both ECO levels pass
-sign-off (run ``release-3``). The partition's utilization rises to 53.0%, above its 50% target,
+sign-off (run ``release-4``), and two clean builds give the same ECO partition, cell for cell. The partition's utilization rises to 53.0%, above its 50% target,
 because the outline is kept; ``signoff/pending`` lists it.
 
 SRAM timing

@@ -299,3 +299,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 81,343 ECO partition
+   * - spc_top-idle-2
+     - top armed-idle power: sorter gate, nested gates, idle trees of small clock buffers (9.5%)
+     - +0.566 top (flow)
+     - 0
+     - +0.107 top (flow)
+     - 0
+     - 0
+     - --

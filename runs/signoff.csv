@@ -34,36 +34,36 @@ spc_top,bench_idle_end_ns,273974
 spc_top,bench_idle_start_ns,249974
 spc_top,bench_load_end_ns,249950
 spc_top,bench_load_start_ns,164423
-spc_top,cell_area_um2,591825
+spc_top,cell_area_um2,603887
 spc_top,core_area_um2,4.80016e+06
 spc_top,die_area_um2,4.9152e+06
 spc_top,die_aspect,3
 spc_top,excepted_endpoints,8270
 spc_top,exceptions,12
-spc_top,hold_slack_ns,0.077924
+spc_top,hold_slack_ns,0.104656
 spc_top,max_delays_ns,40
 spc_top,period_ns,12
-spc_top,power_mw,76.3131
-spc_top,setup_slack_ns,1.47426
-spc_top,synth_cells,22249
-spc_top,timed_endpoints,84136
-spc_top,wire_length_um,3.4247e+06
+spc_top,power_mw,74.6508
+spc_top,setup_slack_ns,0.862997
+spc_top,synth_cells,22258
+spc_top,timed_endpoints,84139
+spc_top,wire_length_um,3.43928e+06
 spc_top_eco,bench_cycles_per_event,64
 spc_top_eco,bench_idle_end_ns,287210
 spc_top_eco,bench_idle_start_ns,263210
 spc_top_eco,bench_load_end_ns,259226
 spc_top_eco,bench_load_start_ns,173703
-spc_top_eco,cell_area_um2,591825
+spc_top_eco,cell_area_um2,603887
 spc_top_eco,core_area_um2,4.80016e+06
 spc_top_eco,die_area_um2,4.9152e+06
 spc_top_eco,die_aspect,3
 spc_top_eco,excepted_endpoints,8270
 spc_top_eco,exceptions,12
-spc_top_eco,hold_slack_ns,0.059719
+spc_top_eco,hold_slack_ns,0.104656
 spc_top_eco,max_delays_ns,40
 spc_top_eco,period_ns,12
-spc_top_eco,power_mw,77.1264
-spc_top_eco,setup_slack_ns,1.46448
-spc_top_eco,synth_cells,22249
-spc_top_eco,timed_endpoints,84400
-spc_top_eco,wire_length_um,3.4247e+06
+spc_top_eco,power_mw,75.4537
+spc_top_eco,setup_slack_ns,0.862997
+spc_top_eco,synth_cells,22258
+spc_top_eco,timed_endpoints,84403
+spc_top_eco,wire_length_um,3.43928e+06
