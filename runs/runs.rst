@@ -307,3 +307,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - --
+   * - release-4
+     - clean checkout, make signoff (release 1.1: all four SIGNOFF PASS, armed idle 9.5%), and the release runs
+     - +0.356 partition, +0.863 top, +0.324 ECO partition
+     - 0
+     - +0.083 partition, +0.105 top, +0.044 ECO partition
+     - 0
+     - 0
+     - 76,158 partition, 81,343 ECO partition
