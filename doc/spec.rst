@@ -854,12 +854,14 @@ drivers. The estimate below uses the cell sizes of ``sky130_fd_sc_hd``.
 
 The configuration region holds 11,700 um2 of filler at 38% logic, and the column region
 15,600 um2 at 49%, so both take their share at about 58% and 51% locally. The configuration
-branch, which also clocks the 11 spare flops, feeds its leaves from a root buffer behind its gate,
-and the 64 new flops hang on 8 new leaf buffers on that buffer's output. Where a rebuilt tree feeds
-the leaves straight from the gate, new leaves there would load it and make the frozen registers
-later (eight of them delayed the branch by 0.45 ns at ss). The new flops then hang on a copy of
-``u_gate_config`` with the same enables, placed among them, through leaf buffers (``clkbuf_16``,
-16 flops each). Either way the port registers stay within the boundary arrival check.
+branch, which also clocks the 11 spare flops, feeds its 10 leaves from a root buffer behind its
+gate. New leaves on that root would load it and make every register of the branch later (8 of them
+delayed it by 0.25 ns at ss, and a boundary register of the changed top lay 0.336 ns from the
+boundary's mean). The 64 new flops therefore get a branch of the same shape: a copy of
+``u_gate_config`` with the same enables, beside a copy of the root buffer, which drives 8 new leaf
+buffers of 8 flops each. Where a rebuilt tree feeds the leaves straight from the gate, the new
+flops hang on a copy of the gate, placed among them, through leaf buffers (``clkbuf_16``, 16 flops
+each). Either way the port registers stay within the boundary arrival check.
 The ``block_count`` flops hang on the always-on leaves that serve ``u_control``.
 
 The cells do not fit the utilization target. The routed partition, spares included, is at 50.7% of

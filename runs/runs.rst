@@ -363,3 +363,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 77,632 partition, 82,799 ECO partition, 616,401 top
+   * - spc_pixel_eco-7
+     - ECO partition's new flops on copies of the configuration gate and root buffer; whole ECO partition sign-off PASS; clock branches of the changed top 0.288 ns
+     - +0.516 ECO partition
+     - 0
+     - +0.095 ECO partition
+     - 0
+     - 0
+     - 82,967 ECO partition

@@ -249,6 +249,21 @@ dict for {branch leaves} $branches {
   foreach leaf $leaves { lappend after [llength [[[$leaf findITerm X] getNet] getITerms]] }
   puts "eco: branch $branch, [llength $flops] flops on [llength $leaves] leaves, pins a leaf net $before before and $after after"
 }
+
+# A copied clock gate goes beside the copied root buffer that it drives, so that the gate's weak output
+# drives a short wire and the root buffer the long ones, as in the frozen branch
+foreach inst $new_cells {
+  if {![string match eco_clock_root_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set gate [$iterm getInst]
+    if {![string match eco_clock_gate_* [$gate getName]]} continue
+    lassign [$inst getLocation] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+    $gate setPlacementStatus PLACED
+    puts "eco: [$gate getName] moved beside [$inst getName]"
+  }
+}
 place_new_cells
 check_frozen placement
 

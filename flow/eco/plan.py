@@ -593,6 +593,7 @@ def main():
         by_clock[clock_of[name]].append(name)
     clock_buffers = 0
     gate_copies = {}
+    root_copies = {}
     for clock, flops in sorted(by_clock.items()):
         if not leaves.get(clock):
             sys.exit(f"plan: no clock leaf in the layout for {flops[0]}")
@@ -619,6 +620,34 @@ def main():
                 connect(copy, pin, ("db", net))
             gate_copies[gate] = new_net(f"eco_clock_gate_net_{len(gate_copies)}")
             connect(copy, "GCLK", gate_copies[gate])
+        # Where the leaves hang on one root buffer behind the clock gate, give the new leaves a branch of the same
+        # shape: a copy of the gate with the same enables, driving a copy of the root buffer, both planned at the
+        # frozen gate (the stage moves the gate copy beside the root copy once legalized). New leaves on the frozen
+        # root would load it and make its registers later: eight of them delayed the configuration branch by 0.25 ns
+        # at ss and put a boundary register 0.336 ns from the boundary's mean clock arrival. A root copy on the frozen
+        # gate loaded the gate's weak output with its wire, which delayed the frozen branch as much.
+        root = None
+        if not gate and len(feeds) == 1:
+            feed = next(iter(feeds))
+            if feed in frozen.driver and frozen.kind(frozen.driver[feed][0]) == "buffer" and frozen.driver[feed][0] in places:
+                root = frozen.driver[feed][0]
+                feed_gate = frozen.driver.get(frozen.inputs_of(root)["A"], ("",))[0]
+                if not (feed_gate in places and re.match(r"s?dlclkp", base(frozen.cells[feed_gate][0]))):
+                    root = None
+        if root:
+            copy = f"eco_clock_gate_{len(gate_copies)}"
+            add_cell(copy, frozen.cells[feed_gate][0])
+            location[copy] = places[feed_gate]
+            for pin, net in frozen.inputs_of(feed_gate).items():
+                connect(copy, pin, ("db", net))
+            gate_copies[feed_gate] = new_net(f"eco_clock_gate_net_{len(gate_copies)}")
+            connect(copy, "GCLK", gate_copies[feed_gate])
+            copy = f"eco_clock_root_{len(root_copies)}"
+            add_cell(copy, frozen.cells[root][0])
+            location[copy] = places[feed_gate]
+            connect(copy, "A", gate_copies[feed_gate])
+            root_copies[root] = new_net(f"eco_clock_root_net_{len(root_copies)}")
+            connect(copy, "X", root_copies[root])
         size = GATE_LEAF_FLOPS if gate else LEAF_FLOPS
         groups = (len(flops) + size - 1) // size
         for group in range(groups):
@@ -630,7 +659,12 @@ def main():
             clock_buffers += 1
             add_cell(name, GATE_LEAF if gate else frozen.cells[leaf_buffer][0])
             location[name] = point
-            connect(name, "A", gate_copies[gate] if gate else ("db", frozen.inputs_of(leaf_buffer)["A"]))
+            if gate:
+                connect(name, "A", gate_copies[gate])
+            elif root:
+                connect(name, "A", root_copies[root])
+            else:
+                connect(name, "A", ("db", frozen.inputs_of(leaf_buffer)["A"]))
             output = new_net(f"eco_clock_net_{clock_buffers - 1}")
             connect(name, "X", output)
             for flop in members:
@@ -767,7 +801,7 @@ def main():
 
     kinds = collections.Counter(base(master) for master in new_cells.values())
     report.insert(0, f"eco: {len(new_cells)} new cells, {len(new_registers)} of them flops, {clock_buffers} clock leaf buffers, "
-                     f"{len(gate_copies)} clock gate copies, {len(port_buffers)} port buffers")
+                     f"{len(gate_copies)} clock gate copies, {len(root_copies)} clock root copies, {len(port_buffers)} port buffers")
     report.insert(1, f"eco: {len(redrive)} nets re-driven, {len(rewire)} register pins moved")
     report.insert(2, "eco: new cells by kind " + ", ".join(f"{k} {n}" for k, n in sorted(kinds.items())))
     with open(arguments.report, "w") as file:
