@@ -522,8 +522,8 @@ The fill stage leaves 7,092 decap cells with 74,047 um2 in each copy (3,220 ``de
 4,162 um2. By the Liberty leakage of the placed cells, the decap adds 23.0 nW to a copy at
 tt_025C_1v80, or 92 nW for the four copies. Sign-off's leakage figure of the partition rises
 from 30.4 nW in ``release-4`` to 54.2 nW, which includes the spares and the buffers that they
-brought. The ECO partition holds 6,650 decap cells with 68,419 um2 (21.6 nW), because its new
-cells take some of the gaps.
+brought. The ECO partition holds 6,663 decap cells with 68,577 um2 (21.6 nW, run ``release-6``),
+because its new cells take some of the gaps.
 
 The spare flops draw no clock power in armed idle and almost none under the workload. Each copy
 still draws 0.057 mW more than in ``release-4`` under the workload, almost all of it in the clock buffers
@@ -679,8 +679,11 @@ synthesizes it and edits the routed partition, and leaves the database, netlist,
 ``build/eco/spc_pixel/final/`` and, with ``eco-pixel-views``, the abstract and timing views in
 ``build/eco/spc_pixel/views/``, under the frozen partition's file names. The second merges that
 GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. Both ECO levels pass
-sign-off (run ``release-4``), and two clean builds give the same ECO partition, cell for cell. The partition's utilization rises to 53.0%, above its 50% target,
-because the outline is kept; ``signoff/pending`` lists it.
+sign-off (run ``release-6``), and three builds give the same ECO partition, cell for cell. The
+ECO adds 607 cells (two of them a copy of ``u_gate_config`` and of its root buffer, which clock
+the 64 inhibit flops through 8 new leaves), moves and resizes none, and reroutes 1,301 nets. The
+partition's utilization rises to 54.05%, above its 50% target, because the outline is kept;
+``signoff/pending`` lists it.
 
 SRAM timing
 -----------

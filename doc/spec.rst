@@ -865,7 +865,7 @@ each). Either way the port registers stay within the boundary arrival check.
 The ``block_count`` flops hang on the always-on leaves that serve ``u_control``.
 
 The cells do not fit the utilization target. The routed partition, spares included, is at 50.7% of
-its 158,523 um2 of rows, and the added cells bring it to about 53.3% (53.9% measured, with the
+its 158,523 um2 of rows, and the added cells bring it to about 53.3% (54.05% measured in ``release-6``, with the
 repair buffers), above the 50% target and its tolerance of one point. The outline is kept, as the
 change requires, so this stands as a miss of the ECO and is not relaxed.
 

@@ -371,3 +371,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 82,967 ECO partition
+   * - release-6
+     - clean checkout of d04b6eb, make signoff: all five configurations SIGNOFF PASS in one run (release 1.2), and the release runs
+     - +0.530 partition, +1.439 top, +0.516 ECO partition, +1.067 metal top
+     - 0
+     - +0.081 partition, +0.056 top, +0.095 ECO partition
+     - 0
+     - 0
+     - 77,632 partition, 82,967 ECO partition, 616,401 top

@@ -17,18 +17,18 @@ spc_pixel,wire_length_um,228135
 spc_pixel_eco,bench_cycles_per_event,64
 spc_pixel_eco,bench_idle_end_ns,101275
 spc_pixel_eco,bench_idle_start_ns,77275
-spc_pixel_eco,cell_area_um2,82799.4
+spc_pixel_eco,cell_area_um2,82967.1
 spc_pixel_eco,core_area_um2,158523
 spc_pixel_eco,die_area_um2,169946
 spc_pixel_eco,excepted_endpoints,0
 spc_pixel_eco,exceptions,6
-spc_pixel_eco,hold_slack_ns,0.081627
+spc_pixel_eco,hold_slack_ns,0.094849
 spc_pixel_eco,period_ns,12
-spc_pixel_eco,power_mw,5.31318
-spc_pixel_eco,setup_slack_ns,0.296644
+spc_pixel_eco,power_mw,5.32199
+spc_pixel_eco,setup_slack_ns,0.516096
 spc_pixel_eco,synth_cells,4654
-spc_pixel_eco,timed_endpoints,10815
-spc_pixel_eco,wire_length_um,328199
+spc_pixel_eco,timed_endpoints,10818
+spc_pixel_eco,wire_length_um,329654
 spc_top,bench_cycles_per_event,64
 spc_top,bench_idle_end_ns,273974
 spc_top,bench_idle_start_ns,249974
@@ -62,7 +62,7 @@ spc_top_eco,exceptions,12
 spc_top_eco,hold_slack_ns,0.055535
 spc_top_eco,max_delays_ns,40
 spc_top_eco,period_ns,12
-spc_top_eco,power_mw,75.3743
+spc_top_eco,power_mw,75.4098
 spc_top_eco,setup_slack_ns,1.43907
 spc_top_eco,synth_cells,22370
 spc_top_eco,timed_endpoints,84725
@@ -81,8 +81,8 @@ spc_top_metal,exceptions,12
 spc_top_metal,hold_slack_ns,0.055535
 spc_top_metal,max_delays_ns,40
 spc_top_metal,period_ns,12
-spc_top_metal,power_mw,75.3824
-spc_top_metal,setup_slack_ns,1.10339
-spc_top_metal,synth_cells,22229
+spc_top_metal,power_mw,75.4177
+spc_top_metal,setup_slack_ns,1.0665
+spc_top_metal,synth_cells,22241
 spc_top_metal,timed_endpoints,84728
-spc_top_metal,wire_length_um,3.41396e+06
+spc_top_metal,wire_length_um,3.4139e+06

@@ -17,33 +17,29 @@ partition as an ECO on the frozen layout.
 
 Release 1.2 is the commit that carries this README. It adds spare cells and decap fill to the base
 layers of both levels, and proves the spares with one metal-only functional change at the top,
-`STATUS.STALL`, signed off as `spc_top_metal`. Its figures come from run `release-5`: a clean
-checkout of commit `1dc12e0`, with an empty `build/`, ran `make signoff THREADS=4
-SIGNOFF_ARGS="--record -j 8"`, which rebuilt both levels, the late change and the metal-only
-change from the RTL, signed off all five configurations and ran every own check. The metal-only
-change failed sign-off's electrical group there, so its stage was corrected in commit `23dc9fd`,
-and its sign-off, equivalence and own checks ran again in the same build (`release-5m`). That
-commit changes nothing that the base layers or the late change read, and a second clean build
-(`release-5b`) gave the same final DEF at every level, the metal-only change included. Release
-1.2 therefore rests on one clean build plus a rerun of the metal steps, not on a single clean
-`make signoff` of one commit, and `runs/release-5.rst` says so. Then `signoff run --release` ran
-on each configuration from that build, and `make handoff` wrote its 54 files there. The commits
-after `23dc9fd` change only this README, `runs/`, `signoff/pending`, the documents and the pictures.
+`STATUS.STALL`, signed off as `spc_top_metal`. Its figures come from run `release-6`: a clean
+checkout of commit `d04b6eb`, with an empty `build/`, ran `make signoff THREADS=4
+SIGNOFF_ARGS="--record -j 8"` in 126 minutes, which rebuilt both levels, the late change and the
+metal-only change from the RTL, signed off all five configurations and ran every own check. All
+five ended SIGNOFF PASS in that one run. Then `signoff run --release` ran on each configuration
+from that build, and `make handoff` wrote its 54 files there. The commits after
+`d04b6eb` change only this README, `runs/`, `signoff/pending` and the documents.
 
 Release 1.1 is commit `3901060`. Its figures came from run `release-4`, a clean checkout of
 commit `7d90a0b`, and stand in `runs/release-4.rst`. Release 1.0 is commit `a49e36a`, with its
 figures from `release-3`.
 
-| Level | Verdict in `release-5` | Setup / hold (ns) | Open |
+| Level | Verdict in `release-6` | Setup / hold (ns) | Open |
 |---|---|---|---|
 | `spc_pixel` | SIGNOFF PASS, 28 checks | +0.530 / +0.081 | none |
 | `spc_top` | SIGNOFF PASS, 30 checks | +1.439 / +0.056 | none |
-| `spc_pixel_eco` | SIGNOFF PASS, 29 checks | +0.297 / +0.082 | none |
+| `spc_pixel_eco` | SIGNOFF PASS, 29 checks | +0.516 / +0.095 | none |
 | `spc_top_eco` | SIGNOFF PASS, 31 checks | +1.439 / +0.056 | none |
-| `spc_top_metal` | SIGNOFF PASS, 31 checks (`release-5m`) | +1.103 / +0.056 | none |
+| `spc_top_metal` | SIGNOFF PASS, 31 checks | +1.067 / +0.056 | none |
 
 The release runs all ended SIGNOFF PASS: `spc_pixel` 29 checks, `spc_top` 31, `spc_pixel_eco` 30,
-`spc_top_eco` 32 and `spc_top_metal` 32 (`runs/release-5.rst`).
+`spc_top_eco` 32 and `spc_top_metal` 32, in 88 minutes (`runs/release-6.rst`). CI's test command
+(`.ci/run`) passed its 10 steps on a fresh clone of `d04b6eb` in 22 minutes.
 
 Spare cells. The partition holds 11 groups of 13 cells (1,225 um2, 1.6% of its cell area) spread
 along the trigger tree, TDC decoder, row mask, popcount tree, accumulators and result port, and
@@ -60,7 +56,7 @@ The metal-only change. `STATUS` bit 3 is set by every pin cycle with `ev_valid` 
 that write wins. The RTL and testbench changes are patches in `eco/metal/` on the late change's
 copy. A stage on the routed top wires 19 spares by query (the `0x0008` decode is built from spares
 too), moves their pins off the tie-offs and routes the 50 changed nets again: no cell is added,
-removed, moved or resized, fill included, and 113 nets are rerouted against the specification's
+removed, moved or resized, fill included, and 110 nets are rerouted against the specification's
 bound of 150. The flop that holds `STALL` moves to an always-on clock leaf, which broke the hold of
 its scan input, so it is taken off its chain and listed as the one top flop outside every chain.
 The changed netlist equals the patched RTL by sign-off's `rtl` and `equiv` groups and by the
@@ -70,16 +66,20 @@ Review findings. The shorter clock trunk to the partition pins was tried once on
 with a non-default rule and not kept, because the router dropped the rule along the spine and a
 boundary register moved to 0.404 ns (`runs/spc_top-trunk-1.rst`). The partition's utilization
 tolerance is kept in one place, the flow settings, which both the floorplan and the channel check
-read (routed range 49 to 51%). The two clean builds of this release gave the same final DEF at
-every level.
+read (routed range 49 to 51%). The partition and the top were built the same three times from
+clean folders (`release-5`, `release-5b`, `release-6`), and the late change and the metal-only
+change three times (`release-6` and two builds on other CPUs, one with another hash seed), each
+time with the same final DEF (`runs/release-6.rst`).
 
-Open, each in `signoff/pending` with its figure: the ECO partition's utilization (53.9% against 50%
-with one point, as in release 1.1), and the changed top's clock branch check, in which a
-`column_inhibit` register of the late change's partitions lies 0.336 ns from the boundary's mean
-clock arrival at ss against the own bar of 0.300 ns. `make signoff` of `release-5` ended with 15
-steps passed and 3 failed, and `release-5m` with the two metal steps named above; the failed
-steps were the ECO's floorplan check, the metal sign-off before its fix, and the metal clock
-branch check.
+The late change now clocks its 64 inhibit flops from copies of the configuration branch's clock
+gate and root buffer, so that the frozen branch keeps its load (`runs/spc_pixel_eco-7.rst`).
+Before, the changed top's clock branch check failed with the late change's partitions (a
+`column_inhibit` register 0.336 ns from the boundary's mean at ss, bar 0.300 ns); now it reads
+0.288 ns, and the ECO partition's setup rose from +0.297 to +0.516 ns.
+
+Open, in `signoff/pending` with its figure: the ECO partition's utilization, 54.05% against 50%
+with one point, because the late change keeps the outline (53.0% in release 1.1). `make signoff`
+of `release-6` ended with 17 steps passed and this one failed.
 
 ## Power
 
@@ -88,11 +88,11 @@ its routed layout with extracted parasitics, in armed idle and over the sustaine
 testbench. `make power-breakdown` splits the same measurement by class
 (`runs/spc_top-idle-2.rst`).
 
-| Figure | Release 1.0 (`release-3`) | Release 1.1 (`release-4`) | Release 1.2 (`release-5`) | Target of release 1.2 |
+| Figure | Release 1.0 (`release-3`) | Release 1.1 (`release-4`) | Release 1.2 (`release-6`) | Target of release 1.2 |
 |---|---|---|---|---|
 | Armed idle, die | 6.402 of 46.880 mW (13.7%) | 4.364 of 45.895 mW (9.5%) | 4.278 of 45.633 mW (9.4%) | at most 10% of a full load of at most 45.895 mW |
-| Armed idle with the ECO and inhibit words | 6.574 of 47.310 mW (13.9%) | 4.536 of 46.322 mW (9.8%) | 4.462 of 46.087 mW (9.7%) | at most 10% of a full load of at most 46.322 mW |
-| Armed idle with the metal-only change (`release-5m`) | | | 4.470 of 46.095 mW (9.7%) | the same as with the ECO |
+| Armed idle with the ECO and inhibit words | 6.574 of 47.310 mW (13.9%) | 4.536 of 46.322 mW (9.8%) | 4.480 of 46.105 mW (9.7%) | at most 10% of a full load of at most 46.322 mW |
+| Armed idle with the metal-only change | | | 4.488 of 46.113 mW (9.7%) | the same as with the ECO |
 | Top in armed idle / under load | 4.24 / 24.13 mW | 2.20 / 23.11 mW | 2.13 / 22.62 mW | |
 | Top's clock buffers in armed idle | 3.05 mW | 1.64 mW | not measured | |
 | Each partition in armed idle | 0.542 mW | 0.542 mW (unchanged) | 0.536 mW | |
@@ -102,31 +102,31 @@ die's armed-idle milliwatts and are unchanged in this release.
 
 ## Targets and results
 
-Every figure comes from `release-5` unless it names another run.
+Every figure comes from `release-6` unless it names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.0 ns | +0.530 ns partition, +1.439 ns top, +0.388 ns flat over both levels and all four placements; with the ECO +0.297, +1.439 and +0.383 ns; with the metal-only change +1.103 ns top and +0.383 ns flat |
-| Hold at ff_n40C_1v95 | met | +0.081 ns partition, +0.056 ns top, +0.059 ns flat; with the ECO +0.082, +0.056 and +0.059 ns; with the metal-only change +0.056 ns top and +0.059 ns flat |
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.0 ns | +0.530 ns partition, +1.439 ns top, +0.388 ns flat over both levels and all four placements; with the ECO +0.516, +1.439 and +0.379 ns; with the metal-only change +1.067 ns top and +0.379 ns flat |
+| Hold at ff_n40C_1v95 | met | +0.081 ns partition, +0.056 ns top, +0.059 ns flat; with the ECO +0.095, +0.056 and +0.059 ns; with the metal-only change +0.056 ns top and +0.059 ns flat |
 | Flat timing, every mode at ss, tt and ff | met | 9 runs, all met, for the frozen design, the ECO and the metal-only change |
 | Register port and scan clocks | 25 MHz asynchronous, 20 MHz shift | crossings listed and checked, every mode met at both levels |
 | Throughput | at most 64 cycles per event | 64 cycles (`FIGURE cycles_per_event`), also with inhibit words loaded |
 | Fixed latencies | readout 5, abort 8 cycles at most | 4 and 6 cycles, held by assertions and the testbench |
 | Outline | about 3:1, at most 4,916,000 um2; partition at most 170,000 um2 | 3840 x 1280 um (3.0:1, 4,915,200 um2); partition 880 x 193.12 um (169,946 um2) |
 | Channels between partitions | at most 25 um | 21.6 um |
-| Partition utilization | 50% with one point | 50.69% with spares; 53.95% after the ECO, which keeps the outline (open) |
+| Partition utilization | 50% with one point | 50.69% with spares; 54.05% after the ECO, which keeps the outline (open) |
 | Spare cells | about 1.5% of the partition's cell area, about 2% of the top's | 1.6% (11 groups), 1.95% (108 groups); none used by the ECO, 19 used by the metal-only change |
-| Static IR drop per rail | 1% partition, 2% top, 3% together | 0.013% partition, 0.320% top, 0.333% together; 0.346% with the ECO; 0.346% with the metal-only change |
-| Armed-idle standard-cell power | at most 15% of full load; 10% in this release | 9.4% (4.28 of 45.63 mW); 9.7% (4.46 of 46.09 mW) with the ECO and inhibit words loaded |
-| Boundary registers near one clock arrival | plan 100 ps, own bar 300 ps | 0.257 ns at ss, 0.087 ns at ff; 0.336 ns at ss with the late change's partitions under the metal-only change (open) |
-| Clock slew at register pins, tt | at most 150 ps | 93 ps partition, 113 ps top, 147 ps ECO partition |
+| Static IR drop per rail | 1% partition, 2% top, 3% together | 0.013% partition, 0.320% top, 0.333% together; 0.347% with the ECO; 0.347% with the metal-only change |
+| Armed-idle standard-cell power | at most 15% of full load; 10% in this release | 9.4% (4.28 of 45.63 mW); 9.7% (4.48 of 46.11 mW) with the ECO and inhibit words loaded |
+| Boundary registers near one clock arrival | plan 100 ps, own bar 300 ps | 0.257 ns at ss, 0.087 ns at ff; 0.288 ns at ss and 0.099 ns at ff with the late change's partitions under the metal-only change |
+| Clock slew at register pins, tt | at most 150 ps | 93 ps partition, 113 ps top, 141 ps ECO partition |
 | Partition cells | 13,000 planned | 4,362 synthesized (32 bins, 1,564 registers); 4,654 with the late change |
 | Top cells, own logic | 13,000 planned | 22,370 synthesized (11,811 registers) |
 | DRC, LVS, antennas | clean | clean at both levels, frozen, with the ECO and with the metal-only change |
 | Coverage | 90% of lines and branches | 100% and 100% partition, 99.1% and 98.8% top, 99.4% and 99.2% with the metal-only change |
 | Mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 90% partition, 90% and 95% top and with the ECO, 90% and 95% with the metal-only change; at a release, with the main bench alone, 86.7% and 80% partition as in release 1.1, and 90% and 95% for the metal-only change |
-| ECO | outline, pins, scan and idle target kept; at most 646 cells added, none moved or resized, at most 1,615 nets rerouted | outline, pins and pin order unchanged, 553 cells added, none moved or resized, 1,193 nets rerouted, every spare unused and in place, chains of 411 with the frozen order kept; two clean builds gave the same DEF and netlist |
-| Metal-only change | base layers, pins, pin order and outline kept; no cell added, removed, moved or resized; at most 150 nets rerouted | all kept, 0 cells added, removed, moved or resized, 113 nets rerouted, 19 spares used; equal to the patched RTL; two builds gave the same DEF |
+| ECO | outline, pins, scan and idle target kept; at most 646 cells added, none moved or resized, at most 1,615 nets rerouted | outline, pins and pin order unchanged, 607 cells added, none moved or resized, 1,301 nets rerouted, every spare unused and in place, chains of 411 with the frozen order kept; three builds gave the same DEF and netlist |
+| Metal-only change | base layers, pins, pin order and outline kept; no cell added, removed, moved or resized; at most 150 nets rerouted | all kept, 0 cells added, removed, moved or resized, 110 nets rerouted, 19 spares used; equal to the patched RTL; three builds gave the same DEF |
 
 Trial synthesis found the partition at about a third of its planned size and the top's own logic
 above its plan, mostly in skid buffers, correction records and tables held in flops. The
@@ -135,10 +135,11 @@ derate, so paths through the SRAMs are estimates. The pictures are made by `make
 
 Release 1.2 gives away hold margin for its clock balance: the top's hold at ff fell from
 +0.105 to +0.056 ns and flat hold from +0.107 to +0.059 ns, on a scan shift path into a boundary
-register that the routed balance delays. The top's clock-pin slew rose from 106 to 113 ps, the
-ECO partition's setup fell from +0.324 to +0.297 ns, and the ECO partition's clock-pin slew is
-147 ps against the 150 ps bar. Setup at the top recovered to +1.439 ns, and the metal-only change
-takes it to +1.103 ns on the read of bit 3. `runs/release-5.rst` has the whole before-and-after
+register that the routed balance delays, and the top's clock-pin slew rose from 106 to 113 ps.
+Setup at the top recovered to +1.439 ns, and the metal-only change takes it to +1.067 ns on the
+read of bit 3. The late change's new clock branch costs cells: 607 added (553 in `release-5`,
+goal 646) and 1,301 nets rerouted (1,193, goal 1,615), because the inhibit flops now capture
+earlier and repair buffered their inputs. `runs/release-6.rst` has the whole before-and-after
 table.
 
 Known weaknesses: three mutants of the partition survive all of its benches, the gating
