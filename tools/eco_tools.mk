@@ -10,7 +10,7 @@ $(ECO_NETLIST): $(ECO_PIXEL)/sums/synth.sum
 	@mkdir -p $(ECO_PIXEL)/logs
 	set -o pipefail; env SYNTH_TOP=spc_pixel SYNTH_OUT=$(ECO_PIXEL)/synth SYNTH_THREADS=$(THREADS) SYNTH_LIB=$(KIT_SLOW_LIB) \
 	  SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) SYNTH_DONT_USE='$(KIT_SYNTH_DONT_USE)' \
-	  SYNTH_FILES='$(ECO_PIXEL_RTL)' SYNTH_SDC=$(ECO_PIXEL_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  SYNTH_FILES='$(ECO_PIXEL_RTL)' SYNTH_SDC=$(ECO_PIXEL_SDC) SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
 	  SYNTH_CLOCK_GATE_PIN=$(KIT_CLOCK_GATE_OUTPUT) $(SYNTH) 2>&1 | tee $(ECO_PIXEL)/logs/synth.log
 	@if grep -E '$(SYNTH_UNMATCHED)' $(ECO_PIXEL)/logs/synth.log; then echo "synthesis: a constraint failed or matched nothing"; exit 1; fi
 

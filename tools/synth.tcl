@@ -24,8 +24,12 @@ set_keep_registers
 set_design_rules -same_polarity
 link_design $design
 
-# Read the constraints, which may source the sign-off helper
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+# Read the constraints, which may source the sign-off helper and the product's constraints
+set sdc_dirs {}
+foreach dir $::env(SYNTH_SDC_DIR) {
+  lappend sdc_dirs -read_dir $dir
+}
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
 # Keep the instantiated clock gates, the always-enabled ones included
 set gates [get_cells -of_objects [get_pins -hierarchical */$::env(SYNTH_CLOCK_GATE_PIN)]]

@@ -6,7 +6,8 @@ PIN = $(if $(CPUS),taskset -c $(CPUS))
 # Synthesis, by the script tools/synth.tcl, which reads SYNTH_* from the environment
 SYNTH_TOOL := gatesyn
 SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth.tcl
-SYNTH_SDC_DIR := /opt/signoff
+# Folders that an SDC may read: the sign-off helper's, and the project's constraints for a speed grade's SDC
+SYNTH_SDC_DIR := /opt/signoff $(CURDIR)/constraints
 
 # Place and route, one Tcl script per stage in OpenROAD's commands
 PNR_TOOL := laypnr
