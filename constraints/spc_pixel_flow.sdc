@@ -1,6 +1,10 @@
 # Pixel partition, implementation
 
-create_clock -name clk -period 12.0 [get_ports clk]
+# Core clock, at the product's 12 ns unless a speed grade sets core_period first
+if {![info exists core_period]} {
+  set core_period 12.0
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 source constraints/spc_pixel_ports.sdc

@@ -1,6 +1,10 @@
 # Top level, functional mode
 
-create_clock -name clk -period 12.0 [get_ports clk]
+# Core clock, at the product's 12 ns unless a speed grade sets core_period first
+if {![info exists core_period]} {
+  set core_period 12.0
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 
 # Hold the test pins off in functional mode

@@ -82,8 +82,11 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # The two clocks are asynchronous. Every crossing is a two-flop synchronizer or
 # a register held stable until a synchronized request or acknowledge has
 # passed, which takes at least two cycles of the receiving clock. Bound each
-# crossing to one clk period and drop its hold check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# crossing to one functional clk period and drop its hold check.
+if {![info exists core_period]} {
+  set core_period 12.0
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

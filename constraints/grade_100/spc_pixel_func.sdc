@@ -1,0 +1,4 @@
+# Pixel partition of the 100 MHz grade, functional mode
+
+set core_period 10.0
+source constraints/spc_pixel_func.sdc

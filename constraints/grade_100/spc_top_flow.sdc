@@ -1,0 +1,4 @@
+# Top level of the 100 MHz grade, implementation
+
+set core_period 10.0
+source constraints/spc_top_flow.sdc
