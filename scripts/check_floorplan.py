@@ -393,7 +393,8 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed or routed DEF to the flow's floorplan and scan settings.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings; a later file, such as a speed grade's, overrides an earlier one")
     parser.add_argument("--chains")
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--only", help="comma-separated checks, of " + ", ".join(CHECKS))
@@ -403,7 +404,9 @@ def main():
     unknown = [check for check in checks if check not in CHECKS]
     if unknown:
         parser.error(f"unknown checks {', '.join(unknown)}")
-    settings = read_settings(options.settings)
+    settings = {}
+    for path in options.settings:
+        settings.update(read_settings(path))
     masters, sites = read_lef(options.lef)
     design = read_def(options.def_file)
     print(f"check_floorplan: {options.def_file}, {len(design['components'])} components, {len(design['pins'])} pins")

@@ -57,7 +57,7 @@ $(METAL)/synth/spc_top.v: $(METAL_SRC)/patched.txt $(TOP_VIEW_FILES) $(ECO_VIEWS
 	set -o pipefail; env SYNTH_TOP=spc_top SYNTH_OUT=$(METAL)/synth SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_LIB='$(KIT_SLOW_LIB) $(TOP_SRAM_LIB) $(ECO_VIEWS)/spc_pixel_ss_100C_1v60.lib' \
 	  SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) SYNTH_DONT_USE='$(KIT_SYNTH_DONT_USE)' \
-	  SYNTH_FILES='$(METAL_TOP_RTL)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  SYNTH_FILES='$(METAL_TOP_RTL)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
 	  SYNTH_CLOCK_GATE_PIN=$(KIT_CLOCK_GATE_OUTPUT) $(SYNTH) 2>&1 | tee $(METAL)/logs/synth.log
 	@if grep -E '$(SYNTH_UNMATCHED)' $(METAL)/logs/synth.log; then echo "synthesis: a constraint failed or matched nothing"; exit 1; fi
 

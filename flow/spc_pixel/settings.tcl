@@ -60,3 +60,9 @@ set antenna_margin 30
 # Fill, decap wherever three sites or more are free
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Speed grade
+# A grade's own file sets only what differs from these settings.
+if {[info exists ::env(PIXEL_GRADE_SETTINGS)]} {
+  source $::env(PIXEL_GRADE_SETTINGS)
+}

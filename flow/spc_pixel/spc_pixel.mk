@@ -3,16 +3,16 @@
 include flow/common/kit.mk
 
 PIXEL := $(BUILD)/spc_pixel
-PIXEL_DESIGN := designs/spc_pixel.json
+PIXEL_DESIGN ?= designs/spc_pixel.json
 PIXEL_RTL ?= $(if $(wildcard $(PIXEL_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PIXEL_DESIGN)),$(wildcard rtl/spc_pkg.sv rtl/common/*.sv rtl/pixel/*.sv))
-PIXEL_SDC := constraints/spc_pixel_flow.sdc
-PIXEL_SDCS := $(sort $(wildcard constraints/spc_pixel*.sdc))
+PIXEL_SDC ?= constraints/spc_pixel_flow.sdc
+PIXEL_SDCS ?= $(sort $(wildcard constraints/spc_pixel*.sdc))
 PIXEL_NETLIST := $(PIXEL)/synth/spc_pixel.v
 PIXEL_CHAINS := $(PIXEL)/scan_chains.txt
 PIXEL_PLACED_DEF := $(PIXEL)/spc_pixel_placed.def
 PIXEL_PLACED_NETLIST := $(PIXEL)/spc_pixel_placed.v
 PIXEL_FINAL := $(PIXEL)/final
-PIXEL_FLOW_FILES := flow/common/stage.tcl flow/common/scan.tcl flow/common/clock_report.tcl flow/spc_pixel/settings.tcl $(PIXEL_SDCS) tools/tools.mk
+PIXEL_FLOW_FILES := flow/common/stage.tcl flow/common/scan.tcl flow/common/clock_report.tcl flow/spc_pixel/settings.tcl $(PIXEL_SDCS) tools/tools.mk $(PIXEL_GRADE_SETTINGS)
 
 comma := ,
 
@@ -24,7 +24,8 @@ PIXEL_ENV = env THREADS=$(THREADS) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(K
   KIT_DONT_USE='$(KIT_DONT_USE)' FLOW_SDC=$(PIXEL_SDC) FLOW_REPORTS=$(PIXEL)/reports FLOW_NETLIST=$(PIXEL_NETLIST) \
   FLOW_CHAINS=$(PIXEL_CHAINS) FLOW_PLACED_DEF=$(PIXEL_PLACED_DEF) FLOW_PLACED_NETLIST=$(PIXEL_PLACED_NETLIST) \
   FLOW_FINAL_DIR=$(PIXEL_FINAL) FLOW_FINAL_DEF=$(PIXEL_FINAL)/spc_pixel.def FLOW_FINAL_NETLIST=$(PIXEL_FINAL)/spc_pixel.v \
-  FLOW_FINAL_POWER_NETLIST=$(PIXEL_FINAL)/spc_pixel_power.v FLOW_EXTRACTION='$(KIT_EXTRACTION)'
+  FLOW_FINAL_POWER_NETLIST=$(PIXEL_FINAL)/spc_pixel_power.v FLOW_EXTRACTION='$(KIT_EXTRACTION)' \
+  $(if $(PIXEL_GRADE_SETTINGS),PIXEL_GRADE_SETTINGS=$(PIXEL_GRADE_SETTINGS))
 
 .PHONY: pixel-synth pixel-place pixel-ci pixel-ci-reports pixel-equiv pixel-views pixel-views-placed pixel-check-floorplan pixel-check-floorplan-cases pixel-check-floorplan-routed pixel-clean FORCE
 FORCE:
@@ -37,7 +38,7 @@ $(PIXEL_NETLIST): $(PIXEL)/sums/synth.sum
 	@mkdir -p $(PIXEL)/logs
 	set -o pipefail; env SYNTH_TOP=spc_pixel SYNTH_OUT=$(PIXEL)/synth SYNTH_THREADS=$(THREADS) SYNTH_LIB=$(KIT_SLOW_LIB) \
 	  SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) SYNTH_DONT_USE='$(KIT_SYNTH_DONT_USE)' \
-	  SYNTH_FILES='$(PIXEL_RTL)' SYNTH_SDC=$(PIXEL_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_CLOCK_GATE_PIN=$(KIT_CLOCK_GATE_OUTPUT) \
+	  SYNTH_FILES='$(PIXEL_RTL)' SYNTH_SDC=$(PIXEL_SDC) SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_CLOCK_GATE_PIN=$(KIT_CLOCK_GATE_OUTPUT) \
 	  $(SYNTH) 2>&1 | tee $(PIXEL)/logs/synth.log
 	@if grep -E '$(SYNTH_UNMATCHED)' $(PIXEL)/logs/synth.log; then echo "synthesis: a constraint failed or matched nothing"; exit 1; fi
 
@@ -156,9 +157,11 @@ pixel-equiv: $(PIXEL_EQUIV)/func.yaml $(PIXEL_EQUIV)/test.yaml
 # The placed views have an ideal clock and placement wires, the routed ones the tree and extracted wires.
 PIXEL_VIEWS := $(PIXEL)/views
 
-$(PIXEL_VIEWS)/spc_pixel_views.sdc: $(PIXEL_SDC)
+# A speed grade's SDC sources the product's, which is written in first so that its drivers go too.
+$(PIXEL_VIEWS)/spc_pixel_views.sdc: $(PIXEL_SDC) constraints/spc_pixel_flow.sdc
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	awk '$$1 == "source" && $$2 == "constraints/spc_pixel_flow.sdc" { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< \
+	  | sed '/^set_driving_cell/d' > $@
 
 $(PIXEL_VIEWS)/placed/spc_pixel_%.lib: $(PIXEL)/8_detail_place.odb $(PIXEL_VIEWS)/spc_pixel_views.sdc flow/common/views.tcl
 	@mkdir -p $(@D)
@@ -183,7 +186,8 @@ pixel-views: $(foreach corner,$(KIT_CORNERS),$(PIXEL_VIEWS)/routed/spc_pixel_$(c
 
 # Floorplan and scan targets on the placed partition, and the bad cases, which must fail on an east pin
 # and on a copy of the placed layout with one spare resized and one removed
-PIXEL_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(KIT_TECH_LEF) --lef $(KIT_CELL_LEF) --settings flow/spc_pixel/settings.tcl
+PIXEL_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(KIT_TECH_LEF) --lef $(KIT_CELL_LEF) --settings flow/spc_pixel/settings.tcl \
+  $(if $(PIXEL_GRADE_SETTINGS),--settings $(PIXEL_GRADE_SETTINGS))
 PIXEL_SPARES_CASE := $(PIXEL)/cases/floorplan_spares/spc_pixel_placed.def
 
 pixel-check-floorplan: $(PIXEL)/8_detail_place.odb

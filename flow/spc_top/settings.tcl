@@ -117,3 +117,9 @@ set scan_port_buffer {sky130_fd_sc_hd__buf_2 A X}
 set scan_serpentine_bin 10.0
 set scan_clk_chains {0 1 2}
 set scan_reg_clk_chains {3}
+
+# Speed grade
+# A grade's own file sets only what differs from these settings.
+if {[info exists ::env(TOP_GRADE_SETTINGS)]} {
+  source $::env(TOP_GRADE_SETTINGS)
+}

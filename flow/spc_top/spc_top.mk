@@ -4,15 +4,15 @@ include flow/common/kit.mk
 
 TOP := $(BUILD)/spc_top
 TOP_RTL ?= $(wildcard rtl/spc_pkg.sv rtl/common/*.sv rtl/top/*.sv)
-TOP_SDC := constraints/spc_top_flow.sdc
-TOP_SDCS := $(sort $(wildcard constraints/spc_top*.sdc))
+TOP_SDC ?= constraints/spc_top_flow.sdc
+TOP_SDCS ?= $(sort $(wildcard constraints/spc_top*.sdc))
 TOP_NETLIST ?= $(TOP)/synth/spc_top.v
 TOP_CHAINS := $(TOP)/scan_chains.txt
 TOP_PLACED_DEF := $(TOP)/spc_top_placed.def
 TOP_PLACED_NETLIST := $(TOP)/spc_top_placed.v
 TOP_FINAL := $(TOP)/final
 TOP_FLOW_FILES := flow/common/stage.tcl flow/common/scan.tcl flow/spc_top/views.tcl flow/spc_top/settings.tcl \
-  flow/spc_top/boundary.tcl $(TOP_SDCS) tools/tools.mk
+  flow/spc_top/boundary.tcl $(TOP_SDCS) tools/tools.mk $(TOP_GRADE_SETTINGS)
 
 # Macro views
 TOP_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -42,7 +42,7 @@ TOP_ENV = env THREADS=$(TOP_THREADS) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$
   FLOW_NETLIST=$(TOP_NETLIST) FLOW_CHAINS=$(TOP_CHAINS) FLOW_PLACED_DEF=$(TOP_PLACED_DEF) \
   FLOW_PLACED_NETLIST=$(TOP_PLACED_NETLIST) KIT_RCX_MAX=$(TOP_RCX)/rules.openrcx.sky130A.max.calibre \
   KIT_RCX_MIN=$(TOP_RCX)/rules.openrcx.sky130A.min.calibre KIT_RCX_NOM=$(TOP_RCX)/rules.openrcx.sky130A.nom.calibre \
-  FLOW_FINAL=$(TOP_FINAL)
+  FLOW_FINAL=$(TOP_FINAL) $(if $(TOP_GRADE_SETTINGS),TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS))
 
 .PHONY: top-views top-synth top-place top-early top-clean FORCE
 FORCE:
@@ -84,7 +84,7 @@ $(TOP)/synth/spc_top.v: $(TOP)/sums/synth.sum
 	set -o pipefail; env SYNTH_TOP=spc_top SYNTH_OUT=$(TOP)/synth SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_LIB='$(KIT_SLOW_LIB) $(TOP_SRAM_LIB) $(TOP_PIXEL_LIB_SS)' \
 	  SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) SYNTH_DONT_USE='$(KIT_SYNTH_DONT_USE)' \
-	  SYNTH_FILES='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  SYNTH_FILES='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
 	  SYNTH_CLOCK_GATE_PIN=$(KIT_CLOCK_GATE_OUTPUT) \
 	  $(SYNTH) 2>&1 | tee $(TOP)/logs/synth.log
 	@if grep -E '$(SYNTH_UNMATCHED)' $(TOP)/logs/synth.log; then echo "synthesis: a constraint failed or matched nothing"; exit 1; fi
