@@ -174,6 +174,12 @@ proc all_early {names early} {
   return 1
 }
 
+# Hand-built trunk and tap buffers are kept, so a delay goes below them
+proc kept_cell {cell} {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  expr {$inst ne "NULL" && [$inst isDoNotTouch]}
+}
+
 # Delay the early registers by one buffer each, from the highest net whose
 # registers are all early, or at their own pins where a leaf net mixes them
 # with others. A whole net is delayed at the input of the cell that drives it,
@@ -192,6 +198,7 @@ proc delay_early_registers {needs tolerance prefix small_buffer leaf_buffer} {
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} break
       set cell [get_cells -of_objects $driver]
+      if {[kept_cell $cell]} break
       set input [clock_input $cell]
       if {$input eq "" || [clock_output $cell] eq ""} break
       set parent [get_nets -quiet -of_objects $input]
@@ -203,7 +210,10 @@ proc delay_early_registers {needs tolerance prefix small_buffer leaf_buffer} {
   set index 0
   dict for {key net} $chosen {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set input [expr {[llength $driver] == 1 ? [clock_input [get_cells -of_objects $driver]] : ""}]
+    set input ""
+    if {[llength $driver] == 1 && ![kept_cell [get_cells -of_objects $driver]]} {
+      set input [clock_input [get_cells -of_objects $driver]]
+    }
     if {![all_early [sinks_below $net] $early]} {
       set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {
         if {![dict exists $early [get_full_name [get_cells -of_objects $pin]]]} continue
