@@ -15,9 +15,11 @@ include tools/tools.mk
 -include flow/spc_top/spc_top.mk
 -include flow/eco/eco.mk
 -include flow/metal/metal.mk
+-include flow/grade_100.mk
 -include flow/handoff.mk
 -include scripts/eco_checks.mk
 -include scripts/metal_checks.mk
+-include scripts/grade_checks.mk
 
 .PHONY: help
 help:
@@ -45,9 +47,15 @@ ci-top-early: pixel-views-placed
 	$(MAKE) --no-print-directory top-synth
 	$(SIGNOFF) run signoff/spc_top.toml --early $(BUILD)/spc_top/synth/spc_top.v -j $(THREADS) --out $(BUILD)/signoff/early-spc_top
 
+# The 100 MHz grade's lock and design groups, on the patched sources
+ci-grade-function: grade-src
+	$(SIGNOFF) run signoff/spc_pixel_100.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci-spc_pixel_100
+	$(SIGNOFF) run signoff/spc_top_100.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci-spc_top_100
+.PHONY: ci-grade-function
+
 # Every CI step runs, and the last line counts them
 CI_STEPS := ci-pixel-function ci-top-function pixel-ci pixel-equiv ci-pixel-early ci-top-early \
-  pixel-check-floorplan pixel-check-floorplan-cases eco-function metal-function
+  pixel-check-floorplan pixel-check-floorplan-cases eco-function metal-function ci-grade-function
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -84,20 +92,54 @@ signoff-top-metal:
 	$(MAKE) --no-print-directory metal-top
 	$(SIGNOFF) run signoff/spc_top_metal.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-SIGNOFF_STEPS := signoff-pixel signoff-top pixel-check-floorplan-routed check-channels check-flat-timing \
+SIGNOFF_PRODUCT_STEPS := signoff-pixel signoff-top pixel-check-floorplan-routed check-channels check-flat-timing \
   check-ir-split check-reset-x check-scan check-idle-power check-clock-branches check-spares \
   signoff-pixel-eco signoff-top-eco eco-equiv eco-checks signoff-top-metal metal-equiv metal-checks
+SIGNOFF_GRADE_STEPS := signoff-pixel-100 signoff-top-100 grade-checks
 
-signoff:
+# Run a lane's steps one after another, and count them on the last line: $(call signoff_lane,name,steps)
+define signoff_lane
 	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: running $$step"; \
+	for step in $(2); do \
+	  echo "$(1): running $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
-	if [ -n "$$failures" ]; then echo "signoff: failed steps:$$failures"; fi; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	if [ -n "$$failures" ]; then echo "$(1): failed steps:$$failures"; fi; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+endef
+
+.PHONY: signoff-product signoff-grade
+signoff-product:
+	$(call signoff_lane,signoff-product,$(SIGNOFF_PRODUCT_STEPS))
+
+signoff-grade:
+	$(call signoff_lane,signoff-grade,$(SIGNOFF_GRADE_STEPS))
+
+# The product and the grade share no layout, so their lanes run side by side, each pinned to its own
+# cores, after the patched sources that both read are written once. Each line is marked with its lane.
+SIGNOFF_PRODUCT_CPUS ?= 0-7
+SIGNOFF_GRADE_CPUS ?= 8-14
+
+signoff:
+	@$(MAKE) --no-print-directory grade-src
+	@mkdir -p $(BUILD)/logs
+	@set -o pipefail; \
+	( taskset -c $(SIGNOFF_PRODUCT_CPUS) $(MAKE) --no-print-directory signoff-product 2>&1 | sed -u 's/^/[product] /' \
+	  | tee $(BUILD)/logs/signoff_product.log ) & product=$$!; \
+	( taskset -c $(SIGNOFF_GRADE_CPUS) $(MAKE) --no-print-directory signoff-grade 2>&1 | sed -u 's/^/[grade] /' \
+	  | tee $(BUILD)/logs/signoff_grade.log ) & grade=$$!; \
+	wait $$product; product_status=$$?; wait $$grade; grade_status=$$?; \
+	passed=0; failed=0; \
+	for log in $(BUILD)/logs/signoff_product.log $(BUILD)/logs/signoff_grade.log; do \
+	  counts=$$(grep -Eo ': [0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	  if [ -z "$$counts" ]; then echo "signoff: $$log has no count"; failed=$$((failed + 1)); continue; fi; \
+	  passed=$$((passed + $$(echo "$$counts" | awk '{print $$2}'))); failed=$$((failed + $$(echo "$$counts" | awk '{print $$4}'))); \
+	done; \
+	grep -h 'failed steps:' $(BUILD)/logs/signoff_product.log $(BUILD)/logs/signoff_grade.log | sed 's/^\[[a-z]*\] /signoff: /'; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$product_status = 0 ] && [ $$grade_status = 0 ] && [ $$failed = 0 ]
 
 # Small partition picture for the README, from the routed GDS
 doc/images/spc_pixel.png: $(PIXEL_FINAL)/spc_pixel.gds flow/common/picture.py

@@ -34,6 +34,7 @@ parser.add_argument("--idle-activity", help="SAIF of the idle window; simulated 
 parser.add_argument("--load-activity", help="SAIF of the workload window; simulated if left out")
 parser.add_argument("--idle-cycles", type=int, default=4000)
 parser.add_argument("--period-ns", type=float, default=12.0)
+parser.add_argument("--idle-bench", default="tests/idle_power/spc_idle_tb.sv", help="the armed-idle bench, top spc_idle_tb")
 parser.add_argument("--limit", type=float, default=0.15, help="the specification's limit")
 parser.add_argument("--target", type=float, default=0.10, help="the release's target, below the limit")
 parser.add_argument("--coverage", type=float, default=0.95, help="least share of pins with simulated activity")
@@ -147,7 +148,7 @@ def netlist_files(bench_files):
 def simulate_idle():
     window_ns = 4000.0
     target = options.out / "idle.saif"
-    lines = simulate(CHECK, options.out / "idle", netlist_files(["tests/idle_power/spc_idle_tb.sv"]), "spc_idle_tb",
+    lines = simulate(CHECK, options.out / "idle", netlist_files([options.idle_bench]), "spc_idle_tb",
                      plusargs=[f"+window_start_ns={window_ns}", f"+cycles={options.idle_cycles}"],
                      activity={"activity": target.resolve(), "scope": "spc_idle_tb.dut", "start_ps": int(window_ns * 1000)},
                      timeout=options.timeout)

@@ -81,8 +81,12 @@ IDLE_POWER_MACRO_LEFS ?= $(BUILD)/spc_top/views/sky130_sram_1kbyte_1rw1r_32x256_
 IDLE_POWER_MACRO_LIBS ?= $(BUILD)/spc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
   $(BUILD)/spc_pixel/views/spc_pixel_$(IDLE_POWER_CORNER).lib
 IDLE_POWER_OUT := $(CHECKS)/idle_power
-IDLE_POWER = $(CHECK_PYTHON) scripts/check_idle_power.py --pixel-sdc constraints/spc_pixel_func.sdc \
-  --top-sdc constraints/spc_top_func.sdc --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEF) --libs $(call KIT_LIB,$(IDLE_POWER_CORNER)) \
+IDLE_POWER_PIXEL_SDC ?= constraints/spc_pixel_func.sdc
+IDLE_POWER_TOP_SDC ?= constraints/spc_top_func.sdc
+IDLE_POWER_PERIOD_NS ?= 12.0
+IDLE_POWER_BENCH ?= tests/idle_power/spc_idle_tb.sv
+IDLE_POWER = $(CHECK_PYTHON) scripts/check_idle_power.py --pixel-sdc $(IDLE_POWER_PIXEL_SDC) \
+  --top-sdc $(IDLE_POWER_TOP_SDC) --period-ns $(IDLE_POWER_PERIOD_NS) --idle-bench $(IDLE_POWER_BENCH) --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEF) --libs $(call KIT_LIB,$(IDLE_POWER_CORNER)) \
   --macro-lefs $(IDLE_POWER_MACRO_LEFS) --macro-libs $(IDLE_POWER_MACRO_LIBS) --rc $(KIT_RC)
 
 check-idle-power:

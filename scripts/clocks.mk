@@ -33,8 +33,10 @@ CLOCK_BRANCHES = $(CLOCK_PYTHON) scripts/clock_branches.py --pnr '$(PNR)' --jobs
   --pixel-gates $(CLOCK_PIXEL_GATES) --top-units $(CLOCK_TOP_UNITS) --boundary ctl_ sts_ mask_ res_ cfg_ \
   --limit 0.300 --plan 0.100 --unmatched '$(PNR_UNMATCHED)'
 
+CLOCK_SDC ?= constraints/spc_top_func.sdc
+
 check-clock-branches:
-	@$(CLOCK_BRANCHES) --mode func --sdc constraints/spc_top_func.sdc --corners $(CLOCK_SLOW) $(CLOCK_FAST) \
+	@$(CLOCK_BRANCHES) --mode func --sdc $(CLOCK_SDC) --corners $(CLOCK_SLOW) $(CLOCK_FAST) \
 	  --out $(CLOCKS)/runs --report $(CLOCKS)/report.txt
 
 # The functional SDC with 0.5 ns more on the clock net into u_pixel2.

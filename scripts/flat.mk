@@ -46,8 +46,11 @@ FLAT_TIMING = $(FLAT_PYTHON) scripts/flat_timing.py --pnr '$(PNR)' --jobs $(FLAT
   --top-spef '$(FLAT_TOP_SPEF)' --pixel-spef '$(FLAT_PIXEL_SPEF)' \
   --unmatched '$(PNR_UNMATCHED)'
 
+# A speed grade gives its own functional SDC as FLAT_SDC_FILES='--sdc-file func=FILE'
+FLAT_SDC_FILES ?=
+
 check-flat-timing:
-	@$(FLAT_TIMING) --modes func capture shift --corners $(FLAT_SLOW) $(FLAT_TYPICAL) $(FLAT_FAST) \
+	@$(FLAT_TIMING) $(FLAT_SDC_FILES) --modes func capture shift --corners $(FLAT_SLOW) $(FLAT_TYPICAL) $(FLAT_FAST) \
 	  --out $(FLAT_OUT)/runs --report $(FLAT_OUT)/report.txt
 
 # The functional SDC with the core clock cut to 6 ns, at one corner: $(call FLAT_TIMING_CASE,corner)
