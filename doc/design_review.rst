@@ -89,6 +89,122 @@ the finding.
      - Height derived in ``spc_pixel-floorplan-1`` and ``-2``, 49.8% on the routed partition
        (``check-channels``)
    * - S1
+     - high
+     - A cell that fires while the die is held disarmed stops the TDC, and nothing recharges the
+       pixel before the next arming, so the next event carries a stale fine time and an old
+       cell. The first arming after reset has the same fault.
+     - Every arming follows a recharge strobe by exactly ``RECHARGE`` cycles. When the die has to
+       wait for the result path, it sends a new recharge strobe once the path is free. The first
+       arming after ``RUN`` is set also starts with a recharge.
+     - ``stalls``: a dark count while held disarmed, then a real photon
+   * - S2
+     - high
+     - ``reg_rst_n`` clears core-domain handshake flops asynchronously while the core runs, so a
+       register or SRAM write can be cut inside its setup window.
+     - Each domain learns of the other's reset through a synchronized ready flag and clears its
+       own handshake flops synchronously. A core access already issued completes, a waiting one
+       is cancelled. SRAM control registers have no reset.
+     - ``reset_register`` and ``reset_both``: reset asserted in each cycle of a transfer
+   * - S3
+     - medium
+     - Pixels that trigger in the same cycle can be sorted in the wrong order, because a key
+       taken relative to one pixel's full timestamp is negative for an earlier photon.
+     - The key subtracts ``{coarse0, 8'h00}``, the coarse part of the first trigger cycle, so no
+       key is negative. The header takes the first timestamp from the head of the sorted list.
+     - ``order``: same-cycle triggers with different fine times
+   * - S4
+     - medium
+     - In the late change a real photon just after an inhibited-only hit triggers with the hot
+       cell's TDC value while the abort recharges the pixel.
+     - The late change blocks the trigger from the cycle after an inhibited-only hit until the
+       fast recharge has ended (specification, provisions for the late change).
+     - Patched testbench of the late change, ``inhibit``: a real photon in each cycle from an
+       inhibited-only hit to the end of the block
+   * - S5
+     - medium
+     - The plan latched the temperature band both at arming and at readout start, so a band
+       written while the die is armed could be ignored for the next event.
+     - The band is latched at readout start only.
+     - ``bands``: band written while armed
+   * - L1
+     - high
+     - Late change, read in a review of its section alone. A hot cell in an inhibited column
+       fires 3 cycles after another pixel's first trigger, and the frame aborts at once with
+       ``RECHARGE`` = 4. The top recharges and re-arms the pixel while its 16-sample block still
+       runs, so a real photon in the first armed cycle triggers 2 cycles late with the old fine
+       time.
+     - The pixel's recharge strobe clears ``block_count``, so the top's ``RECHARGE`` count times
+       the arming after any recharge. ``rst_n`` clears it too.
+     - Patched testbench of the late change, ``inhibit``: inhibited-only hit inside a frame that
+       is aborted, then a photon in each of the first armed cycles
+   * - L2
+     - low
+     - Late change. The reset of ``block_count`` was not given, so a four-state simulation could
+       leave the trigger and ``px_abort`` unknown after reset.
+     - ``rst_n`` clears ``block_count``.
+     - Four-state reset check on the ECO's RTL and netlist
+   * - L3
+     - low
+     - Late change. The abort of an untriggered pixel 2 cycles after its hit is a new use of
+       ``px_abort`` that the array was not told of.
+     - The specification states it as a condition on the array, next to the recharge time.
+     - Stated only, no test at the ports can check the array
+   * - L4
+     - low
+     - Late change. Moving an inhibit from one word to the other opens a gap between the two
+       writes in which the hot column is enabled.
+     - The specification tells you to write the union of the old and new bits first.
+     - Stated only
+   * - L5
+     - low
+     - Late change. The partition's views change, so the top's frozen sign-off no longer
+       describes the die.
+     - The top is signed off again with the ECO's partition views, and flat timing over the
+       four placements is run with the ECO's partition.
+     - Sign-off of ``spc_top_eco`` and the flat timing check on the ECO
+   * - L6
+     - low
+     - Late change. The dead time was given as 17 cycles where the block loses 16, and the blind
+       time cannot be seen from outside.
+     - The figure is 16 cycles (192 ns), and the specification says that the aborts and the
+       blind time are not counted.
+     - Stated only
+   * - G1
+     - low
+     - Surviving mutant. The accumulate condition of a moment is stuck at 1, so the moment adds in
+       every cycle that the readout branch runs. Outside the pair cycles the popcount output is
+       zero, so the extra cycles add nothing, except when a reset cuts a readout: the popcount
+       stages have no reset and drain into the moment while the branch runs in reset. The next
+       accept clears the moment before any result beat leaves, so no port shows it.
+     - No design change. The accumulator rule (*Tidewater-SPC specification*, section *Clock
+       gating rules*) holds the moments and bins to their pair cycles. On a copy of the RTL
+       with the accumulate condition stuck at 1 it fails in the reset runs of the partition's
+       testbench. Sign-off simulates its mutants on a flattened netlist without register names,
+       where the rule's checker cannot bind, and the ports and gate enables do not differ.
+     - Gating runs of both testbenches on the RTL (``bin_in_band``, ``column_in_pairs``,
+       ``row_in_pairs``). Sign-off mutants 7 and 104 of ``spc_pixel`` stay open
+   * - G2
+     - low
+     - Surviving mutant. ``arm``, the register of ``ctl_arm`` on the always-on branch, loses its
+       reset. The branch runs in reset and the top holds ``ctl_arm`` low there, so the first edge
+       in reset clears it anyway. It differs only if ``ctl_arm`` is high through a reset, where the
+       pixel could trigger in the first cycle after the reset ends rather than the second.
+     - None in the design. The gating rules let every branch run in reset, so they cannot see it.
+       A partition run that holds ``ctl_arm`` high through a reset with a column line high at its
+       end would kill it, but the interface does not state which of the two cycles is right, so no
+       test can require either.
+     - Sign-off mutant 11 of ``spc_pixel`` stays open
+   * - G3
+     - low
+     - Surviving mutant. ``quad_valid``, a stage marker of the validation on the timestamp branch,
+       loses its reset. Its input is held low in reset and the branch runs there, so the first
+       edge in reset clears it. Until that edge only ``validate_busy`` differs, and every gate is
+       open in reset.
+     - None. The timestamp rule cannot tell it apart, because the partition's branches are open in
+       reset by design, to flush the registers without reset. From the first clock edge of a
+       reset the mutant behaves as the design.
+     - Sign-off mutant 95 of ``spc_pixel`` stays open
+   * - P1
      - low
      - Spare cells. With the partition's spare flops on their units' gated branches, the die's
        workload power rose by 0.25 mW over release 1.1, measured with release 1.1's top.
