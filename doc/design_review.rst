@@ -213,3 +213,48 @@ the finding.
        builder's new readout branch (75 leaves for 67), which was not explained. The whole die of
        release 1.2 draws less under load than release 1.1, because the re-laid top draws less.
      - Armed-idle power check (``spc_pixel-spares-2``, ``release-5``)
+   * - M1
+     - low
+     - Metal-only change. The spare flop that holds ``STALL`` moves to the always-on leaf of
+       ``u_register_port.ready_delay[0]``, because the bit must see every cycle. Its clock then
+       comes up to 0.75 ns after the gated leaf of the flop before it on its chain
+       (``u_mask_store.address0[7]``), and flat timing read -0.885 ns of hold at ss on its scan
+       input.
+     - The flop is taken off its chain. The flop before it drives the one after it, and its scan
+       input is tied low from its group's tie cell. No spare flop of the top has an always-on flop
+       before it on a chain. ``STALL`` is the one top flop outside every chain, so scan does not
+       test it.
+     - Scan shift through the 20 top chains with the flop off them, and the test-mode equivalence
+       job of the metal-only change (``spc_top_metal-1``)
+   * - M2
+     - low
+     - Metal-only change. A stall in the cycle of the clearing write must win and leave ``STALL``
+       set. The testbench cannot see the cycle in which a clearing write acts, and a design in
+       which the clear wins looks at the ports like a correct one whose clear acts one cycle
+       later, still inside the request window. No port test can show the priority.
+     - None at the ports. The patched ``control_regs`` sets the bit ahead of clearing it, and the
+       changed netlist is proved equal to that RTL. ``stall_bit`` checks what the ports make
+       certain, that a stall lasting from before the request to the cycle before ``reg_ack``
+       leaves ``STALL`` set. Only a property bound into the register logic, as the gating
+       checkers are, can prove the priority itself.
+     - Sign-off's ``rtl`` and ``equiv`` groups of ``spc_top_metal``, the functional and test-mode
+       equivalence jobs, and ``stall_bit`` (``spc_top_metal-bench-1``)
+   * - M3
+     - low
+     - Metal-only change. Mutants of ``spc_top_metal`` survive its testbenches. In the default
+       draw, mutants 9 (pixel 3's result port sends without ``res_ready``), 10 (the event FIFO's
+       ``full`` never set) and 12 (the clock of lane 0's bin 12 gate inverted) survive every
+       bench. Mutant 14, a request flag of the register port stuck at 1, survives the design's own
+       bench and is caught only by the gating checkers. In the control draw, mutant 108 (pixel 2's
+       result port loading ``res_data`` in every cycle) survives.
+     - No design change. At 32 bins a pixel sends 6 result beats a frame, fewer than the 8 skid
+       entries, and the die is not armed again before the lane has sent its records, so mutant 9
+       never finds a beat waiting past the skid buffer's room. The builder does not rely on
+       ``full`` for its writes, and writes into a full FIFO in the cycle of a read lost no event
+       (mutant 10). Mutant 12 shows only if the bin register is read in the cycle in which it is
+       written, which the staging and output records do not allow. These reasons are read from
+       the specification and the port behaviour, not proved. A property bound at the FIFO or the
+       skid buffer could catch 9 and 10. Mutant 108 was not worked on.
+     - ``backlog`` and ``abort_count`` (``spc_top_metal-bench-2``). Every mutant drawn into the
+       ``STALL`` logic (21, 25 and 23 of three draws) fails ``stall_bit``
+       (``spc_top_metal-bench-1``)
