@@ -1,23 +1,32 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, and
-again later from a second reading of the plan. The specification's section on the late change
-was then reviewed on its own, from the requirements and that section alone, before it was
-built (rows L1 to L6). Each finding below was checked against the SRAM
-views, the cell Liberty and the plan, and the plan was fixed. No requirement was eased. The
-last column names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run that covers
-the finding.
+The plan was reviewed before design work by reading the requirements and the plan alone (rows R1
+to R10), and again later from a second reading of the plan (rows S1 to S5). The specification's
+section on the late change was then reviewed on its own, from the requirements and that section
+alone, before it was built (rows L1 to L6). Each of these findings was checked against the SRAM
+views, the cell Liberty and the plan, and the plan was fixed. No requirement was eased.
+
+The later rows come from the work itself: mutants that survive the partition's testbenches (G1 to
+G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M3).
+
+The column *Covered by* names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run
+that covers the finding, and its latest figure. Unless a row names another run, that is
+``release-6``, the clean ``make signoff`` of release 1.2, in which all five configurations ended
+SIGNOFF PASS. A row is closed when its fix is in and that run passed. It is open while the failing
+case can still occur or no test can show it, and "stated only" where the specification states a
+rule that no test at the ports can check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 35 30 22
+   :widths: 5 7 28 26 24 10
 
    * - No.
      - Severity
      - Failing case
-     - Fix
+     - Fix or reason for none
      - Covered by
+     - Status
    * - R1
      - high
      - Rotated SRAMs cannot reach the grid. After a 90-degree turn the SRAM's met4 ring sides lie
@@ -25,69 +34,90 @@ the finding.
        chance and both supplies stay open.
      - Four met5 straps along the SRAM row, edge-aligned on the four ring bars and about 10 um
        wide, joined to the channel met4 straps. Fallback: an unrotated row and a wider die.
-     - Grid stage checks and sign-off macros, grid and ir of the routed top (run
-       ``spc_top-signoff-1``)
+     - Grid stage checks and sign-off's macros, grid and ir groups of the routed top, first in
+       ``spc_top-signoff-1``. All pass in ``release-6``, where the worst rail drops 0.333% over
+       both levels.
+     - closed
    * - R2
      - high
      - The event summary needs 73 to 78 bits (pixel, timestamp, total, two moments), so one
        summary beat per pixel cannot hold it.
      - Two summary beats per pixel. An event of four pixels is 17, 25 or 41 beats at 8, 16 or 32
        bins.
-     - Beat layouts in the interface document; every run compares every field of every beat
+     - Beat layouts in the interface document. Every run compares every field of every beat, and
+       every bench of ``release-6`` passes.
+     - closed
    * - R3
      - high
      - At 8 bins a bin holds 512 cells, and a fully fired bin wraps a 9-bit counter to 0.
      - Bin width ``$clog2(4096 / NUM_BINS + 1)``, packed ``floor(64 / width)`` to a result beat.
-     - ``saturation``: all 4,096 cells fired, no mask
+     - ``saturation``: all 4,096 cells fired, no mask. Passes in ``release-6``.
+     - closed
    * - R4
      - medium
      - A frame that straddles the 16-bit coarse wrap is misordered when sorted unsigned.
      - Sort on the offset from the frame's first trigger, modulo 2^24.
-     - ``order``: a frame across the wrap with spread triggers
+     - ``order``: a frame across the wrap with spread triggers. Passes in ``release-6``.
+     - closed
    * - R5
      - medium
      - ``res_*`` registered on both sides cannot run a plain valid/ready handshake: beats are
        repeated or lost.
      - Credit-based transfer: the top lowers ``res_ready`` while fewer than four skid entries are
        free and takes every valid beat.
-     - ``stalls``: toggling ``ev_ready`` throttles the correction lanes
+     - ``stalls``: toggling ``ev_ready`` throttles the correction lanes. Passes in ``release-6``.
+     - closed
    * - R6
      - high
      - A reset of one domain alone completes or invents a register transfer.
      - Handshake flops of both sides cleared for either reset, no transfer until the top and
        the partitions have left reset, hold registers without reset, minimum reset lengths
        specified. Refined by S2 below.
-     - ``reset_core``, ``reset_register``, ``reset_both``
+     - ``reset_core``, ``reset_register``, ``reset_both``. All pass in ``release-6``.
+     - closed
    * - R7
      - high
      - In the late change an inhibited hot column never triggers but still freezes the TDC, so
        the next real trigger carries the hot cell's fine time.
      - The late change also aborts when only inhibited columns are hit while armed.
-     - Patched testbench of the late change (not built yet)
+     - ``inhibit`` of the late change's patched testbench: an inhibited-only hit, then a real
+       photon in each cycle to the end of the block. Passes in the sign-off of ``spc_pixel_eco``,
+       ``spc_top_eco`` and ``spc_top_metal``.
+     - closed
    * - R8
      - high
      - Gated branches carry one clock-gate delay that the always-on branch lacks, so always-on
        port registers sit about 0.3 ns early and hold across the boundary is at risk.
-     - The always-on branch gets the same clock gate with its enable tied high.
-     - Sign-off clocks check at both levels (port registers within 66 ps of the mean in the
-       partition), flat hold at ff over all four placements (run ``flat-2``), clock branch
-       report (runs ``clocks-1`` and ``clocks-2``: the partition branches meet within 71 ps, but
-       the top's mask capture registers still lie 0.454 ns from the boundary mean at ss, open)
+     - The always-on branch gets the same clock gate with its enable tied high. The top balances
+       its boundary registers to their partition's mean clock arrival, at the clock tree and
+       again on extracted wires. The late change clocks its inhibit flops from copies of the
+       configuration gate and root buffer (``spc_pixel_eco-7``).
+     - Sign-off's port register check at both levels, flat hold at ff over all four placements
+       (+0.059 ns) and the clock branch check. The boundary registers lie within 0.257 ns of
+       their joint mean at ss and 0.087 ns at ff, and within 0.288 ns and 0.099 ns with the late
+       change's partitions under the metal-only change (bar 0.300 ns). The plan's 0.100 ns holds
+       at ff only.
+     - closed
    * - R9
      - medium
      - The SRAM's ``dout`` pins allow 27.6 fF, and a capture register at the channel mouth is
        up to 52 fF away.
      - One buffer per data output within 150 um of its pin, allowed inside the channel
        blockage.
-     - Top sign-off electrical (run ``spc_top-signoff-1``), SRAM read slack at ss in
-       ``spc_top-route-1``
+     - Top sign-off's electrical group, first in ``spc_top-signoff-1``, passes in ``release-6``
+       for every top configuration. SRAM paths rest on the macro's typical-only view
+       with a 10% derate, so their slack is an estimate. No run after ``spc_top-place-1``
+       (+3.32 ns at placement) gives the SRAM read slack on its own.
+     - closed
    * - R10
      - medium
      - An 880 x 400 um partition lands above the 50% utilization target after taps, tree and
        repair.
      - First plan 880 x 460 um, then the height is set from trial synthesis.
-     - Height derived in ``spc_pixel-floorplan-1`` and ``-2``, 49.8% on the routed partition
-       (``check-channels``)
+     - Height derived in ``spc_pixel-floorplan-1`` and ``-2``. The routed partition reads 50.69%
+       with its spares (``check-channels``, 50% with one point). The late change keeps the
+       outline and reads 54.05%, which stands in ``signoff/pending``.
+     - closed, late change open
    * - S1
      - high
      - A cell that fires while the die is held disarmed stops the TDC, and nothing recharges the
@@ -96,7 +126,9 @@ the finding.
      - Every arming follows a recharge strobe by exactly ``RECHARGE`` cycles. When the die has to
        wait for the result path, it sends a new recharge strobe once the path is free. The first
        arming after ``RUN`` is set also starts with a recharge.
-     - ``stalls``: a dark count while held disarmed, then a real photon
+     - ``stalls``: a dark count while held disarmed, then a real photon. Passes in
+       ``release-6``.
+     - closed
    * - S2
      - high
      - ``reg_rst_n`` clears core-domain handshake flops asynchronously while the core runs, so a
@@ -104,28 +136,34 @@ the finding.
      - Each domain learns of the other's reset through a synchronized ready flag and clears its
        own handshake flops synchronously. A core access already issued completes, a waiting one
        is cancelled. SRAM control registers have no reset.
-     - ``reset_register`` and ``reset_both``: reset asserted in each cycle of a transfer
+     - ``reset_register`` and ``reset_both``: reset asserted in each cycle of a transfer. Both
+       pass in ``release-6``.
+     - closed
    * - S3
      - medium
      - Pixels that trigger in the same cycle can be sorted in the wrong order, because a key
        taken relative to one pixel's full timestamp is negative for an earlier photon.
      - The key subtracts ``{coarse0, 8'h00}``, the coarse part of the first trigger cycle, so no
        key is negative. The header takes the first timestamp from the head of the sorted list.
-     - ``order``: same-cycle triggers with different fine times
+     - ``order``: same-cycle triggers with different fine times. Passes in ``release-6``.
+     - closed
    * - S4
      - medium
      - In the late change a real photon just after an inhibited-only hit triggers with the hot
        cell's TDC value while the abort recharges the pixel.
      - The late change blocks the trigger from the cycle after an inhibited-only hit until the
-       fast recharge has ended (specification, provisions for the late change).
-     - Patched testbench of the late change, ``inhibit``: a real photon in each cycle from an
-       inhibited-only hit to the end of the block
+       fast recharge has ended (*Tidewater-SPC specification*, section *Trigger block*).
+     - ``inhibit`` of the patched testbench: a real photon in each cycle from an inhibited-only
+       hit to the end of the block. Passes in the sign-off of ``spc_pixel_eco``,
+       ``spc_top_eco`` and ``spc_top_metal``.
+     - closed
    * - S5
      - medium
      - The plan latched the temperature band both at arming and at readout start, so a band
        written while the die is armed could be ignored for the next event.
      - The band is latched at readout start only.
-     - ``bands``: band written while armed
+     - ``bands``: band written while armed. Passes in ``release-6``.
+     - closed
    * - L1
      - high
      - Late change, read in a review of its section alone. A hot cell in an inhibited column
@@ -135,40 +173,50 @@ the finding.
        time.
      - The pixel's recharge strobe clears ``block_count``, so the top's ``RECHARGE`` count times
        the arming after any recharge. ``rst_n`` clears it too.
-     - Patched testbench of the late change, ``inhibit``: inhibited-only hit inside a frame that
-       is aborted, then a photon in each of the first armed cycles
+     - ``inhibit`` of the patched testbench: an inhibited-only hit inside a frame that is
+       aborted, then a photon in each of the first armed cycles. Passes in the sign-off of
+       ``spc_pixel_eco``, ``spc_top_eco`` and ``spc_top_metal``.
+     - closed
    * - L2
      - low
      - Late change. The reset of ``block_count`` was not given, so a four-state simulation could
        leave the trigger and ``px_abort`` unknown after reset.
      - ``rst_n`` clears ``block_count``.
-     - Four-state reset check on the ECO's RTL and netlist
+     - Four-state reset check on the ECO's RTL and netlist. Passes in the own checks of the late
+       change and of the metal-only change.
+     - closed
    * - L3
      - low
      - Late change. The abort of an untriggered pixel 2 cycles after its hit is a new use of
        ``px_abort`` that the array was not told of.
      - The specification states it as a condition on the array, next to the recharge time.
-     - Stated only, no test at the ports can check the array
+     - No test at the ports can check the array.
+     - stated only
    * - L4
      - low
      - Late change. Moving an inhibit from one word to the other opens a gap between the two
        writes in which the hot column is enabled.
      - The specification tells you to write the union of the old and new bits first.
-     - Stated only
+     - ``inhibit`` moves an inhibit from the low word to the high word with the union written
+       first. That shows the order works, but no test can hold you to it.
+     - stated only
    * - L5
      - low
      - Late change. The partition's views change, so the top's frozen sign-off no longer
        describes the die.
      - The top is signed off again with the ECO's partition views, and flat timing over the
        four placements is run with the ECO's partition.
-     - Sign-off of ``spc_top_eco`` and the flat timing check on the ECO
+     - Sign-off of ``spc_top_eco`` (SIGNOFF PASS, 31 checks) and flat timing with the ECO's
+       partition (setup +0.379 ns, hold +0.059 ns)
+     - closed
    * - L6
      - low
      - Late change. The dead time was given as 17 cycles where the block loses 16, and the blind
        time cannot be seen from outside.
      - The figure is 16 cycles (192 ns), and the specification says that the aborts and the
        blind time are not counted.
-     - Stated only
+     - Nothing at the ports counts them.
+     - stated only
    * - G1
      - low
      - Surviving mutant. The accumulate condition of a moment is stuck at 1, so the moment adds in
@@ -182,7 +230,11 @@ the finding.
        testbench. Sign-off simulates its mutants on a flattened netlist without register names,
        where the rule's checker cannot bind, and the ports and gate enables do not differ.
      - Gating runs of both testbenches on the RTL (``bin_in_band``, ``column_in_pairs``,
-       ``row_in_pairs``). Sign-off mutants 7 and 104 of ``spc_pixel`` stay open
+       ``row_in_pairs``). Sign-off mutants 7 and 104 of ``spc_pixel`` stay open. No run record
+       after the gating checkers came in names the partition's survivors, so the numbers are
+       those found then. The release runs of ``release-6`` read 86.7% and 80% by the main bench
+       alone, which leaves the checkers out.
+     - open
    * - G2
      - low
      - Surviving mutant. ``arm``, the register of ``ctl_arm`` on the always-on branch, loses its
@@ -193,7 +245,8 @@ the finding.
        A partition run that holds ``ctl_arm`` high through a reset with a column line high at its
        end would kill it, but the interface does not state which of the two cycles is right, so no
        test can require either.
-     - Sign-off mutant 11 of ``spc_pixel`` stays open
+     - Sign-off mutant 11 of ``spc_pixel`` stays open, numbered as in G1.
+     - open
    * - G3
      - low
      - Surviving mutant. ``quad_valid``, a stage marker of the validation on the timestamp branch,
@@ -203,7 +256,8 @@ the finding.
      - None. The timestamp rule cannot tell it apart, because the partition's branches are open in
        reset by design, to flush the registers without reset. From the first clock edge of a
        reset the mutant behaves as the design.
-     - Sign-off mutant 95 of ``spc_pixel`` stays open
+     - Sign-off mutant 95 of ``spc_pixel`` stays open, numbered as in G1.
+     - open
    * - P1
      - low
      - Spare cells. With the partition's spare flops on their units' gated branches, the die's
@@ -211,8 +265,14 @@ the finding.
      - The partition's spare flops hang on the configuration branch, whose gate opens only for
        configuration writes and in reset. That recovered 0.02 mW. The rest came from the tree
        builder's new readout branch (75 leaves for 67), which was not explained. The whole die of
-       release 1.2 draws less under load than release 1.1, because the re-laid top draws less.
-     - Armed-idle power check (``spc_pixel-spares-2``, ``release-5``)
+       release 1.2 draws less under load than release 1.1, because the re-laid top draws less
+       (``spc_top-spares-1``).
+     - Armed-idle power check, first in ``spc_pixel-spares-2``. The die draws 45.633 mW under
+       load against release 1.1's 45.895 mW, and 46.105 mW against 46.322 mW with the ECO and
+       inhibit words. Armed idle is 9.4% and 9.7%. These figures include the decap fill's
+       leakage (about 23 nW a partition, 0.5 uW at the top). The spares check passes on the top's
+       108 groups as made.
+     - closed
    * - M1
      - low
      - Metal-only change. The spare flop that holds ``STALL`` moves to the always-on leaf of
@@ -225,7 +285,8 @@ the finding.
        before it on a chain. ``STALL`` is the one top flop outside every chain, so scan does not
        test it.
      - Scan shift through the 20 top chains with the flop off them, and the test-mode equivalence
-       job of the metal-only change (``spc_top_metal-1``)
+       job of the metal-only change (``spc_top_metal-1``). Both pass in ``release-6``.
+     - open
    * - M2
      - low
      - Metal-only change. A stall in the cycle of the clearing write must win and leave ``STALL``
@@ -238,7 +299,9 @@ the finding.
        leaves ``STALL`` set. Only a property bound into the register logic, as the gating
        checkers are, can prove the priority itself.
      - Sign-off's ``rtl`` and ``equiv`` groups of ``spc_top_metal``, the functional and test-mode
-       equivalence jobs, and ``stall_bit`` (``spc_top_metal-bench-1``)
+       equivalence jobs, and ``stall_bit`` (``spc_top_metal-bench-1``). All pass in
+       ``release-6``.
+     - open
    * - M3
      - low
      - Metal-only change. Mutants of ``spc_top_metal`` survive its testbenches. In the default
@@ -255,6 +318,10 @@ the finding.
        written, which the staging and output records do not allow. These reasons are read from
        the specification and the port behaviour, not proved. A property bound at the FIFO or the
        skid buffer could catch 9 and 10. Mutant 108 was not worked on.
-     - ``backlog`` and ``abort_count`` (``spc_top_metal-bench-2``). Every mutant drawn into the
+     - ``backlog`` and ``abort_count`` (``spc_top_metal-bench-2``): 26 of 30 and 19 of 20 by the
+       design's own bench, which meets the 85% bar with no margin, and 27 of 30 with the gating
+       checkers. The release runs of ``release-5`` and ``release-6`` read 27 of 30 and 19 of 20
+       by the main bench alone and do not name their survivors. Every mutant drawn into the
        ``STALL`` logic (21, 25 and 23 of three draws) fails ``stall_bit``
-       (``spc_top_metal-bench-1``)
+       (``spc_top_metal-bench-1``).
+     - open
