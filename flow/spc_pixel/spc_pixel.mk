@@ -101,6 +101,15 @@ pixel-route: pixel-extract pixel-gds
 
 pixel-place: pixel-detail-place
 
+# Worst setup slack by path class on the placed partition, at the slow corner
+$(PIXEL)/reports/place_classes.rpt: $(PIXEL)/8_detail_place.odb flow/common/path_classes.tcl
+	set -o pipefail; $(PIXEL_ENV) STAGE_IN=$< CLASS_LEVEL=spc_pixel CLASS_REPORT=$@.partial \
+	  $(PNR) flow/common/path_classes.tcl 2>&1 | tee $(PIXEL)/logs/place_classes.log
+	mv $@.partial $@
+
+pixel-classes: $(PIXEL)/reports/place_classes.rpt
+.PHONY: pixel-classes
+
 # CI checks on the placed partition, in each constraint mode
 PIXEL_CI_MODES ?= flow func capture shift
 PIXEL_CI_SECTIONS := unconstrained_endpoints illegal_macros unconnected_supplies broken_grids

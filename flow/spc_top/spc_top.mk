@@ -140,6 +140,15 @@ $(eval $(call top_stage,10,final,$(TOP)/9_eco.odb))
 
 top-place: top-detail-place
 
+# Worst setup slack by path class on the placed top, at the slow corner
+$(TOP)/reports/place_classes.rpt: $(TOP)/6_detail_place.odb flow/common/path_classes.tcl
+	set -o pipefail; $(TOP_ENV) STAGE_IN=$< CLASS_LEVEL=spc_top CLASS_REPORT=$@.partial \
+	  $(PNR) flow/common/path_classes.tcl 2>&1 | tee $(TOP)/logs/place_classes.log
+	mv $@.partial $@
+
+top-classes: $(TOP)/reports/place_classes.rpt
+.PHONY: top-classes
+
 # Antenna check of the final layout by the open router's checker, which also
 # counts the gates inside the macros that the flow's own check passes over
 TOP_ANTENNAS := $(TOP)/reports/final_antennas_open.rpt
