@@ -1,20 +1,20 @@
 {
   "top": "spc_pixel",
   "files": [
-    "build/metal/src/rtl/spc_pkg.sv",
-    "build/metal/src/rtl/common/clock_gate.sv",
-    "build/metal/src/rtl/common/reset_sync.sv",
-    "build/metal/src/rtl/common/bit_sync.sv",
-    "build/metal/src/rtl/pixel/pixel_capture.sv",
-    "build/metal/src/rtl/pixel/trigger_tree.sv",
-    "build/metal/src/rtl/pixel/tdc_decoder.sv",
-    "build/metal/src/rtl/pixel/row_mask.sv",
-    "build/metal/src/rtl/pixel/popcount_tree.sv",
-    "build/metal/src/rtl/pixel/bin_accumulator.sv",
-    "build/metal/src/rtl/pixel/result_port.sv",
-    "build/metal/src/rtl/pixel/pixel_config.sv",
-    "build/metal/src/rtl/pixel/pixel_control.sv",
-    "build/metal/src/rtl/pixel/spc_pixel.sv"
+    "build/grade_100/src/rtl/spc_pkg.sv",
+    "build/grade_100/src/rtl/common/clock_gate.sv",
+    "build/grade_100/src/rtl/common/reset_sync.sv",
+    "build/grade_100/src/rtl/common/bit_sync.sv",
+    "build/grade_100/src/rtl/pixel/pixel_capture.sv",
+    "build/grade_100/src/rtl/pixel/trigger_tree.sv",
+    "build/grade_100/src/rtl/pixel/tdc_decoder.sv",
+    "build/grade_100/src/rtl/pixel/row_mask.sv",
+    "build/grade_100/src/rtl/pixel/popcount_tree.sv",
+    "build/grade_100/src/rtl/pixel/bin_accumulator.sv",
+    "build/grade_100/src/rtl/pixel/result_port.sv",
+    "build/grade_100/src/rtl/pixel/pixel_config.sv",
+    "build/grade_100/src/rtl/pixel/pixel_control.sv",
+    "build/grade_100/src/rtl/pixel/spc_pixel.sv"
   ],
   "inc": [],
   "clocks": [
@@ -32,9 +32,9 @@
   "bench": {
     "top": "spc_pixel_tb",
     "files": [
-      "build/metal/src/tb/spc_bench_if.sv",
-      "build/metal/src/tb/spc_tb_pkg.sv",
-      "build/metal/src/tb/spc_pixel_tb.sv"
+      "build/grade_100/src/tb/spc_bench_if.sv",
+      "build/grade_100/src/tb/spc_tb_pkg.sv",
+      "build/grade_100/src/tb/spc_pixel_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -56,7 +56,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/metal/src/tb/spc_tb_pkg.sv",
+  "model": "build/grade_100/src/tb/spc_tb_pkg.sv",
   "macros": [],
   "platform": "sky130hd",
   "flow": {

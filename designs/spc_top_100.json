@@ -1,33 +1,33 @@
 {
   "top": "spc_top",
   "files": [
-    "build/metal/src/rtl/spc_pkg.sv",
-    "build/metal/src/rtl/common/clock_gate.sv",
-    "build/metal/src/rtl/common/reset_sync.sv",
-    "build/metal/src/rtl/common/bit_sync.sv",
-    "build/metal/src/rtl/pixel/pixel_capture.sv",
-    "build/metal/src/rtl/pixel/trigger_tree.sv",
-    "build/metal/src/rtl/pixel/tdc_decoder.sv",
-    "build/metal/src/rtl/pixel/row_mask.sv",
-    "build/metal/src/rtl/pixel/popcount_tree.sv",
-    "build/metal/src/rtl/pixel/bin_accumulator.sv",
-    "build/metal/src/rtl/pixel/result_port.sv",
-    "build/metal/src/rtl/pixel/pixel_config.sv",
-    "build/metal/src/rtl/pixel/pixel_control.sv",
-    "build/metal/src/rtl/pixel/spc_pixel.sv",
-    "build/metal/src/rtl/top/mask_sram.sv",
-    "build/metal/src/rtl/top/mask_store.sv",
-    "build/metal/src/rtl/top/register_port.sv",
-    "build/metal/src/rtl/top/control_regs.sv",
-    "build/metal/src/rtl/top/time_base.sv",
-    "build/metal/src/rtl/top/sequencer.sv",
-    "build/metal/src/rtl/top/die_validation.sv",
-    "build/metal/src/rtl/top/timestamp_sorter.sv",
-    "build/metal/src/rtl/top/correction_lane.sv",
-    "build/metal/src/rtl/top/saturation_correction.sv",
-    "build/metal/src/rtl/top/event_builder.sv",
-    "build/metal/src/rtl/top/event_fifo.sv",
-    "build/metal/src/rtl/top/spc_top.sv"
+    "build/grade_100/src/rtl/spc_pkg.sv",
+    "build/grade_100/src/rtl/common/clock_gate.sv",
+    "build/grade_100/src/rtl/common/reset_sync.sv",
+    "build/grade_100/src/rtl/common/bit_sync.sv",
+    "build/grade_100/src/rtl/pixel/pixel_capture.sv",
+    "build/grade_100/src/rtl/pixel/trigger_tree.sv",
+    "build/grade_100/src/rtl/pixel/tdc_decoder.sv",
+    "build/grade_100/src/rtl/pixel/row_mask.sv",
+    "build/grade_100/src/rtl/pixel/popcount_tree.sv",
+    "build/grade_100/src/rtl/pixel/bin_accumulator.sv",
+    "build/grade_100/src/rtl/pixel/result_port.sv",
+    "build/grade_100/src/rtl/pixel/pixel_config.sv",
+    "build/grade_100/src/rtl/pixel/pixel_control.sv",
+    "build/grade_100/src/rtl/pixel/spc_pixel.sv",
+    "build/grade_100/src/rtl/top/mask_sram.sv",
+    "build/grade_100/src/rtl/top/mask_store.sv",
+    "build/grade_100/src/rtl/top/register_port.sv",
+    "build/grade_100/src/rtl/top/control_regs.sv",
+    "build/grade_100/src/rtl/top/time_base.sv",
+    "build/grade_100/src/rtl/top/sequencer.sv",
+    "build/grade_100/src/rtl/top/die_validation.sv",
+    "build/grade_100/src/rtl/top/timestamp_sorter.sv",
+    "build/grade_100/src/rtl/top/correction_lane.sv",
+    "build/grade_100/src/rtl/top/saturation_correction.sv",
+    "build/grade_100/src/rtl/top/event_builder.sv",
+    "build/grade_100/src/rtl/top/event_fifo.sv",
+    "build/grade_100/src/rtl/top/spc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,13 +57,13 @@
   "bench": {
     "top": "spc_tb",
     "files": [
-      "build/metal/src/tb/spc_bench_if.sv",
-      "build/metal/src/tb/spc_tb_pkg.sv",
-      "build/metal/src/tb/spc_tests_pkg.sv",
-      "build/metal/src/tb/spc_stall_pkg.sv",
-      "build/metal/src/tb/spc_backlog_pkg.sv",
-      "build/metal/src/tb/spc_port_checks.sv",
-      "build/metal/src/tb/spc_tb.sv"
+      "build/grade_100/src/tb/spc_bench_if.sv",
+      "build/grade_100/src/tb/spc_tb_pkg.sv",
+      "build/grade_100/src/tb/spc_tests_pkg.sv",
+      "build/grade_100/src/tb/spc_stall_pkg.sv",
+      "build/grade_100/src/tb/spc_backlog_pkg.sv",
+      "build/grade_100/src/tb/spc_port_checks.sv",
+      "build/grade_100/src/tb/spc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -85,7 +85,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/metal/src/tb/spc_tb_pkg.sv",
+  "model": "build/grade_100/src/tb/spc_tb_pkg.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "spc_pixel"

@@ -1,10 +1,11 @@
 # 100 MHz speed grade
 
 # The grade builds both levels from the sources of the metal-only change, which hold the late
-# change's column-inhibit words and STATUS.STALL, at a 10 ns core clock. Its flows are the
-# product's, run by a second make in a build folder of its own.
+# change's column-inhibit words and STATUS.STALL, with its own RTL patch on top, at a 10 ns core
+# clock. Its flows are the product's, run by a second make in a build folder of its own.
 GRADE := $(BUILD)/grade_100
-GRADE_SRC := $(BUILD)/metal/src
+GRADE_SRC := $(GRADE)/src
+GRADE_RTL_PATCH := grade_100/rtl.patch
 GRADE_PIXEL_SDCS := $(sort $(wildcard constraints/spc_pixel*.sdc constraints/grade_100/spc_pixel*.sdc))
 GRADE_TOP_SDCS := $(sort $(wildcard constraints/spc_top*.sdc constraints/grade_100/spc_top*.sdc))
 GRADE_TOP_RTL = $(GRADE_SRC)/rtl/spc_pkg.sv $(sort $(wildcard $(GRADE_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(GRADE_SRC)/rtl/top/*.sv))
@@ -19,7 +20,16 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) \
 
 .PHONY: grade-src grade-pixel-place grade-pixel grade-top-place grade-top grade-make signoff-pixel-100 signoff-top-100
 
-grade-src: metal-src
+# Copy the metal-only change's sources, then apply the grade's own RTL changes
+$(GRADE_SRC)/patched.txt: $(METAL_SRC)/patched.txt $(GRADE_RTL_PATCH)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(GRADE_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(GRADE_RTL_PATCH)
+	@if find $(GRADE_SRC) -name '*.rej' | grep -q .; then echo "grade: the patch left rejects"; exit 1; fi
+	echo "grade: sources of the metal-only change with the grade's RTL patch" > $@
+
+grade-src: $(GRADE_SRC)/patched.txt
 
 # Any target of the product's flows, run for the grade: make grade-make GRADE_TARGET=pixel-cts
 grade-make: grade-src

@@ -47,25 +47,25 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[extra_bench]]
 top = "spc_tb"
 files = [
-  "build/metal/src/rtl/top/mask_sram.sv",
-  "build/metal/src/rtl/top/mask_store.sv",
-  "build/metal/src/rtl/top/register_port.sv",
-  "build/metal/src/rtl/top/control_regs.sv",
-  "build/metal/src/rtl/top/time_base.sv",
-  "build/metal/src/rtl/top/sequencer.sv",
-  "build/metal/src/rtl/top/die_validation.sv",
-  "build/metal/src/rtl/top/timestamp_sorter.sv",
-  "build/metal/src/rtl/top/correction_lane.sv",
-  "build/metal/src/rtl/top/saturation_correction.sv",
-  "build/metal/src/rtl/top/event_builder.sv",
-  "build/metal/src/rtl/top/event_fifo.sv",
-  "build/metal/src/rtl/top/spc_top.sv",
-  "build/metal/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
-  "build/metal/src/tb/spc_bench_if.sv",
-  "build/metal/src/tb/spc_tb_pkg.sv",
-  "build/metal/src/tb/spc_tests_pkg.sv",
-  "build/metal/src/tb/spc_port_checks.sv",
-  "build/metal/src/tb/spc_tb.sv",
+  "build/grade_100/src/rtl/top/mask_sram.sv",
+  "build/grade_100/src/rtl/top/mask_store.sv",
+  "build/grade_100/src/rtl/top/register_port.sv",
+  "build/grade_100/src/rtl/top/control_regs.sv",
+  "build/grade_100/src/rtl/top/time_base.sv",
+  "build/grade_100/src/rtl/top/sequencer.sv",
+  "build/grade_100/src/rtl/top/die_validation.sv",
+  "build/grade_100/src/rtl/top/timestamp_sorter.sv",
+  "build/grade_100/src/rtl/top/correction_lane.sv",
+  "build/grade_100/src/rtl/top/saturation_correction.sv",
+  "build/grade_100/src/rtl/top/event_builder.sv",
+  "build/grade_100/src/rtl/top/event_fifo.sv",
+  "build/grade_100/src/rtl/top/spc_top.sv",
+  "build/grade_100/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+  "build/grade_100/src/tb/spc_bench_if.sv",
+  "build/grade_100/src/tb/spc_tb_pkg.sv",
+  "build/grade_100/src/tb/spc_tests_pkg.sv",
+  "build/grade_100/src/tb/spc_port_checks.sv",
+  "build/grade_100/src/tb/spc_tb.sv",
   "tests/gating/spc_gate_probe.sv",
   "tests/gating/spc_pixel_gating.sv",
   "tests/gating/spc_top_gating.sv"
@@ -91,9 +91,9 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "spc_pixel_tb"
 files = [
-  "build/metal/src/tb/spc_bench_if.sv",
-  "build/metal/src/tb/spc_tb_pkg.sv",
-  "build/metal/src/tb/spc_pixel_tb.sv",
+  "build/grade_100/src/tb/spc_bench_if.sv",
+  "build/grade_100/src/tb/spc_tb_pkg.sv",
+  "build/grade_100/src/tb/spc_pixel_tb.sv",
   "tests/gating/spc_gate_probe.sv",
   "tests/gating/spc_pixel_gating.sv"
 ]
