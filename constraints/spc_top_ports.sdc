@@ -56,9 +56,12 @@ for {set chain 0} {$chain < 20} {incr chain} {
   lappend clk_scan_inputs "scan_in\[$chain\]"
   lappend clk_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$at_clk -max 6.0 [get_ports [concat $clk_scan_inputs test_mode scan_en]]
+if {![info exists scan_port_delay]} {
+  set scan_port_delay 6.0
+}
+set_input_delay {*}$at_clk -max $scan_port_delay [get_ports [concat $clk_scan_inputs test_mode scan_en]]
 set_input_delay {*}$at_clk -min 0.0 [get_ports [concat $clk_scan_inputs test_mode scan_en]]
-set_output_delay {*}$at_clk -max 6.0 [get_ports $clk_scan_outputs]
+set_output_delay {*}$at_clk -max $scan_port_delay [get_ports $clk_scan_outputs]
 set_output_delay {*}$at_clk -min 0.0 [get_ports $clk_scan_outputs]
 set_input_delay {*}$at_reg_clk -max 16.0 [get_ports {scan_in[3]}]
 set_input_delay {*}$at_reg_clk -min 0.0 [get_ports {scan_in[3]}]

@@ -39,10 +39,17 @@ lib = { slow = "build/grade_100/spc_pixel/views/spc_pixel_ss_100C_1v60.lib", typ
 name = ["u_mask_store.u_mask*.u_sram/addr0*", "u_mask_store.u_mask*.u_sram/addr1*", "u_mask_store.u_mask*.u_sram/wmask0*"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell drives; the SDC's data-path limit of 0.75 ns holds them"
 
-# Scan chain ends, against the chain's clock
+# Scan chain ends, against the chain's clock. In the functional mode the top keeps 1.2 ns of
+# the partitions' 6 ns for its buffers to them.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["func", "capture", "shift"]
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["capture", "shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
@@ -116,13 +123,13 @@ reason = "request and read data are held from before the synchronized request or
 [[extra_bench]]
 top = "spc_tb"
 files = [
-  "build/metal/src/tb/spc_bench_if.sv",
-  "build/metal/src/tb/spc_tb_pkg.sv",
-  "build/metal/src/tb/spc_tests_pkg.sv",
-  "build/metal/src/tb/spc_stall_pkg.sv",
-  "build/metal/src/tb/spc_backlog_pkg.sv",
-  "build/metal/src/tb/spc_port_checks.sv",
-  "build/metal/src/tb/spc_tb.sv",
+  "build/grade_100/src/tb/spc_bench_if.sv",
+  "build/grade_100/src/tb/spc_tb_pkg.sv",
+  "build/grade_100/src/tb/spc_tests_pkg.sv",
+  "build/grade_100/src/tb/spc_stall_pkg.sv",
+  "build/grade_100/src/tb/spc_backlog_pkg.sv",
+  "build/grade_100/src/tb/spc_port_checks.sv",
+  "build/grade_100/src/tb/spc_tb.sv",
   "tests/gating/spc_gate_probe.sv",
   "tests/gating/spc_pixel_gating.sv",
   "tests/gating/spc_top_gating.sv"
