@@ -174,6 +174,29 @@ proc all_early {names early} {
   return 1
 }
 
+# Registers that launch to or capture from the event and scan ports, as a dict of names
+proc port_register_names {} {
+  set names {}
+  foreach port [get_ports {ev_* scan_in* scan_out*}] {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $::register_pins $name]} { dict set names $name 1 }
+    }
+  }
+  return $names
+}
+
+# Mean clock arrival over every register of the top at one corner
+proc mean_register_arrival {corner} {
+  set arrivals [lmap pin [dict values $::register_pins] { clock_pin_arrival $pin $corner }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 # Hand-built trunk and tap buffers are kept, so a delay goes below them
 proc kept_cell {cell} {
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]

@@ -339,20 +339,8 @@ for {set round 1} {$round <= $boundary_rounds} {incr round} {
 # buffer a round, against a target read once. The ends of the scan chains count
 # too, and an end that the stitch puts among the SRAM pin registers, below the
 # stage gate on the spine root, lay 0.79 ns early.
-set port_names {}
-foreach port [get_ports {ev_* scan_in* scan_out*}] {
-  if {[get_property $port direction] eq "input"} {
-    set cells [get_fanout -from $port -endpoints_only -only_cells]
-  } else {
-    set cells [get_fanin -to $port -startpoints_only -only_cells]
-  }
-  foreach cell $cells {
-    set name [get_full_name $cell]
-    if {[dict exists $::register_pins $name]} { dict set port_names $name 1 }
-  }
-}
-set arrivals [lmap pin [dict values $::register_pins] { clock_pin_arrival $pin ss }]
-set port_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set port_names [port_register_names]
+set port_target [mean_register_arrival ss]
 puts $report "port registers: [dict size $port_names] on the event and scan ports, target [format %.3f $port_target] ns at ss"
 for {set round 1} {$round <= $boundary_rounds} {incr round} {
   set needs {}

@@ -84,6 +84,9 @@ set boundary_rounds 10
 set boundary_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 # Sign-off allows port registers 0.5 ns from the mean; balance them to within 0.2
 set port_tolerance 0.2
+# The clock stage's balance of the port registers held at 12 ns, so the routed
+# stage adds no round of its own
+set route_port_rounds 0
 set sram_spine_gap 8.0
 # The mask store's stage gate feeds the capture gates beside all eight SRAMs
 set root_region_gates {u_mask_store.u_gate_stage.u_cell}

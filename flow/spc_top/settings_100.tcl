@@ -1,0 +1,12 @@
+# Top level settings of the 100 MHz grade
+
+# Clock tree
+# At 10 ns the tap tree ended u_pixel2's clk pin 0.5 ns after u_pixel1's, and
+# nine rounds of one clkbuf_2 left the outer pins 0.43 ns short of the target,
+# so the grade takes three rounds more.
+set clock_balance_rounds 12
+# Extracted, the FIFO's control registers on ev_ready lay 0.4 ns before the
+# mean, where the 4 ns that the event stream's budget leaves them missed setup
+# by 0.15 ns. The routed stage delays them once more, to within 0.1 ns.
+set port_tolerance 0.1
+set route_port_rounds 2
