@@ -231,9 +231,9 @@ hook $gate X $stall
 # Hold the bit: next = stall | (bit & !clear), in a spare scan flop
 set flop [take_spare sdfrtp_1 $register_x $register_y]
 
-# Take the flop off its scan chain: the flop before it drives the one after it, and its scan input is tied
-# low. On the always-on leaf its clock comes up to 0.75 ns after the gated leaf of the flop before it, which
-# the scan input's hold cannot take.
+# Take the flop out of its place on the chain: the flop before it drives the one after it.
+# On the always-on leaf its clock comes up to 0.75 ns after the gated leaf of the flop before it, which
+# the scan input's hold cannot take, so it follows a flop of its new leaf instead.
 set chain_in [pin_net $flop SCD]
 set chain_out [pin_net $flop Q]
 if {[llength [$chain_out getBTerms]]} { error "metal: [$flop getName] ends a scan chain" }
@@ -246,35 +246,91 @@ foreach entry $next_on_chain {
   hook $inst $pin $chain_in
   puts "metal: [$inst getName]/$pin now follows the chain from net [$chain_in getName]"
 }
-set group [regsub {_sdfrtp_1$} [$flop getName] ""]
-set tie_low [$block findNet ${group}_lo]
-if {$tie_low eq "NULL"} { error "metal: no tie net ${group}_lo" }
-hook $flop SCD $tie_low
 set held [new_net bit]
 hook $flop Q $held
 odb::dbNet_destroy $chain_out
 
-# Write the clk chains without the flop
+# Read the clk chains of the routed top, each flop with the one after it
 set file [open $::env(FLOW_CHAINS).clk]
 set lines [split [string trimright [read $file] \n] \n]
 close $file
-set chain_at -1
-set kept {}
+set follower [dict create]
+set last ""
 foreach line $lines {
-  if {[string match "chain *" $line]} { set chain_at [llength $kept] }
-  if {[string trim $line] eq [$flop getName]} {
-    set header [lindex $kept $chain_at]
-    regexp {^(.*) (\d+)$} $header -> start length
-    lset kept $chain_at "$start [expr {$length - 1}]"
+  if {![string match "  *" $line]} {
+    set last ""
     continue
   }
-  lappend kept $line
+  set name [string trim $line]
+  if {$last ne ""} { dict set follower $last $name }
+  set last $name
 }
-if {[llength $kept] != [llength $lines] - 1} { error "metal: [$flop getName] is not in the clk chain record" }
+
+# Take the nearest flop of the always-on leaf that lies inside a chain as the leader
+lassign [$flop getLocation] flop_x flop_y
+set leader ""
+foreach iterm [$always_clock getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $flop || [[$iterm getMTerm] getName] ne "CLK" || ![dict exists $follower [$inst getName]]} continue
+  lassign [$inst getLocation] cell_x cell_y
+  set distance [expr {abs($cell_x - $flop_x) + abs($cell_y - $flop_y)}]
+  puts "metal: [$inst getName] is on the leaf and on a chain, [um [microns $distance]] um away"
+  if {$leader eq "" || $distance < $leader_distance} {
+    set leader $inst
+    set leader_distance $distance
+  }
+}
+if {$leader eq ""} { error "metal: no flop of leaf [$always_clock getName] lies inside a clk chain" }
+set after_leader [dict get $follower [$leader getName]]
+if {$after_leader eq [$flop getName]} { error "metal: [$flop getName] already follows [$leader getName]" }
+
+# Find where the leader's scan path leaves its output: the next flop's scan input, or the hold buffer before it
+set leader_net [pin_net $leader Q]
+set next_flop [$block findInst $after_leader]
+if {$next_flop eq "NULL"} { error "metal: no cell $after_leader, which the chain record names" }
+set sink [$next_flop findITerm SCD]
+while {[$sink getNet] ne $leader_net} {
+  set source [lindex [lmap iterm [[$sink getNet] getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  if {$source eq ""} { error "metal: the scan path into $after_leader has no driver on net [[$sink getNet] getName]" }
+  set inputs [lmap iterm [[$source getInst] getITerms] { if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue; set iterm }]
+  if {[llength $inputs] != 1} { error "metal: the scan path into $after_leader passes [[$source getInst] getName], which is no buffer" }
+  set sink [lindex $inputs 0]
+}
+
+# Stitch the flop behind the leader, and let its output go where the leader's scan path went
+hook [$sink getInst] [[$sink getMTerm] getName] $held
+hook $flop SCD $leader_net
+puts "metal: [$flop getName] follows [$leader getName] on net [$leader_net getName] and drives [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+
+# Write the clk chains with the flop behind the leader, and count every chain again
+set record {}
+set lengths [dict create]
+set header -1
+foreach line $lines {
+  set name [string trim $line]
+  if {$name eq [$flop getName]} continue
+  if {[regexp {^(chain \S+ \S+ \S+) \d+$} $line -> start]} {
+    set header [llength $record]
+    dict set lengths $header 0
+    lappend record $start
+    continue
+  }
+  lappend record $line
+  if {![string match "  *" $line]} continue
+  dict incr lengths $header
+  if {$name eq [$leader getName]} {
+    lappend record "  [$flop getName]"
+    dict incr lengths $header
+  }
+}
+dict for {index length} $lengths { lset record $index "[lindex $record $index] $length" }
+if {[llength $record] != [llength $lines]} { error "metal: [$flop getName] is not in the clk chain record" }
 set file [open $::env(METAL_CHAINS).clk w]
-puts $file [join $kept \n]
+puts $file [join $record \n]
 close $file
-puts "metal: [$flop getName] taken off its chain, chain record in $::env(METAL_CHAINS).clk"
+puts "metal: chain record in $::env(METAL_CHAINS).clk"
+
+# Wire the flop's data, clock and reset
 set next [new_net next]
 set gate [take_spare a21o_2 $register_x $register_y]
 hook $gate A1 $held
