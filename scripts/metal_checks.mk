@@ -28,7 +28,8 @@ define metal_verdict
 	fi
 endef
 
-# Shift through the top's chains, which the change left without the STALL flop, with the late change's partitions
+# Shift through the top's chains, with the STALL flop behind the always-on flop that the change chose, and the
+# late change's partitions
 METAL_CHECK_CHAINS = $(BUILD)/metal/scan_chains.txt.clk $(BUILD)/spc_top/scan_chains.txt.reg_clk \
   $(foreach offset,4 8 12 16,$(ECO_CHECK_CHAINS):$(offset))
 

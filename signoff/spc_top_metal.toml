@@ -133,7 +133,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The specification's bound: the 50 nets that the change connects, and two neighbours for each
+# The specification's bound: two neighbours for each of the 50 nets of the change, kept for the 51 that it
+# connects once the STALL flop is stitched
 [[goal]]
 figure = "nets_rerouted"
 max = 150
