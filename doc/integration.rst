@@ -420,6 +420,10 @@ clock gate is open, and with ``scan_en`` low they capture. Both clocks run at 50
 test, so a load of the longest chain takes 3,943 cycles (197.2 us). In normal operation hold
 ``test_mode`` and ``scan_en`` low. ``make check-scan`` simulates a shift through every chain.
 
+The top with the metal-only change has the same chains and lengths, with its ``STALL`` flop in a
+new place on ``scan_in[1]``. Its stage writes the changed top's chain record, and ``make
+metal-check-scan`` shifts through those chains.
+
 Spare cells and decap fill
 --------------------------
 
@@ -614,7 +618,10 @@ and the clock gates of their flops' leaves are:
 Every spare flop is a scan flop on one of the top's ``clk`` chains, with its clock on the leaf of
 the nearest gated register, so it stops in armed idle. A flop that a change takes into use needs a
 clock in every cycle in which its bit can change. The leaves above open only for their own
-register's load, so such a change moves the flop's ``CLK`` to another leaf in metal. ``make
+register's load, so such a change moves the flop's ``CLK`` to another leaf in metal. Its scan
+input must then come from a flop of the new leaf, because a flop before it on a gated leaf can be
+clocked up to 0.75 ns earlier, which its hold cannot take. The metal-only change does this for ``STALL``, which follows
+``u_register_port.ready_delay[3]`` on ``scan_in[1]`` (run ``spc_top_metal-2``). ``make
 check-spares`` holds the final layout to the groups as made: every master unchanged, every input
 on its tie, every gate output open and every flop on a clock and a chain.
 

@@ -952,19 +952,28 @@ The spare flop's clock pin moves from the gated leaf that the spares wait on to 
 leaf that clocks ``u_register_port.ready_delay[0]``, because ``STALL`` must see every cycle. Its
 reset pin moves from the tie to the core reset net of ``u_control``. On the always-on leaf its
 clock comes up to 0.75 ns after the gated leaf of the flop before it on its chain, which the
-scan input's hold cannot take (flat timing read -0.885 ns at ss with the flop left on its
-chain). The flop is therefore taken off its chain: the flop before it now drives the one after
-it, and its scan input is tied low from its group's tie cell. ``STALL`` is the one flop of the top
-outside every chain, and the stage writes the changed top's chain record without it (one chain
-of 3,942 flops, the others 3,943).
+scan input's hold cannot take (flat timing read -0.885 ns at ss with the flop left in its place).
+The flop therefore leaves its place, where the flop before it now drives the one after it, and is
+stitched behind a flop of its own leaf.
+
+The stage reads the leaf from the flop's new clock net and takes the nearest flop on that net
+that lies inside a ``clk`` chain of the routed top's chain record, which is
+``u_register_port.ready_delay[3]`` (57 um away, on ``scan_in[1]``). The ``STALL`` flop's scan
+input is fed from that flop's output, and the scan path that left it, into
+``u_register_port.read_hold[1]``, now leaves the ``STALL`` flop's output instead. Both flops are
+clocked at the same arrival, so the scan input holds by +0.308 ns at ff and +1.145 ns at ss in
+flat timing, and shift setup keeps over 47 ns. The stage writes the changed top's chain record
+with the flop in its new place, and every ``clk`` chain holds 3,943 flops as in the routed top.
 
 Routing bound
 ~~~~~~~~~~~~~
 
-The change makes 19 new nets and changes the pins of at most 31 others: the 16 address bits,
+The change makes 19 new nets and changes the pins of 32 others: the 16 address bits,
 ``access_start``, ``access_write``, ``access_write_data[3]``, the old ``read_hold[3]`` input, the
-``ev_valid`` register's output, ``ev_ready`` behind its buffer, the core reset, the clock leaf,
-the chain nets before and after the flop, and the tie nets of the groups used (at most five).
-Each of these 50 nets is routed again. Where a new wire needs a track, the router may move the
-wires beside it, one on each side, so the bound allows two neighbours for each changed net: at
-most 150 nets rerouted.
+``ev_valid`` register's output, ``ev_ready`` behind its buffer, the core reset, the always-on leaf
+and the gated leaf that the flop leaves, the chain net before the flop's old place, the output of
+the flop that it follows, and the tie nets of the groups used (five). Each of these 51 nets is
+routed again. Where a new wire needs a track, the router may move the wires beside it, one on
+each side, so the bound allows about two neighbours for each changed net. The bound is 150 nets
+rerouted. It was set for the 50 nets of the change before the flop was stitched, and it is not
+raised to 153 for the one net that the stitch adds.
