@@ -379,3 +379,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 77,632 partition, 82,967 ECO partition, 616,401 top
+   * - spc_top_metal-2
+     - metal-only change with the STALL flop stitched behind ``ready_delay[3]`` of its always-on leaf: 51 nets routed again, 102 rerouted, every clk chain 3,943; slack, clocks, electrical, frozen, crossings, structure, antenna and routing PASS
+     - +1.067 top
+     - 0
+     - +0.056 top
+     - 0
+     - 0
+     - 616,401 top
