@@ -977,3 +977,101 @@ routed again. Where a new wire needs a track, the router may move the wires besi
 each side, so the bound allows about two neighbours for each changed net. The bound is 150 nets
 rerouted. It was set for the 50 nets of the change before the flop was stitched, and it is not
 raised to 153 for the one net that the stitch adds.
+
+100 MHz speed grade
+-------------------
+
+The grade is the product's function on the same die at a 10.0 ns core clock: 64 cycles a frame
+give 1.56 million events per second. It is signed off as ``spc_pixel_100`` and ``spc_top_100``,
+built from the RTL to GDS by the product's own flows, with no ECO. Its RTL is the product's with
+the late change's column-inhibit words and ``STATUS.STALL`` in it from synthesis, that is, the
+frozen RTL with both changes' patches applied, and one patch of the grade's own. The inhibit
+flops are therefore placed with the rest of the partition and sit on its chains, and the
+``STALL`` flop is stitched like every other flop of the top. The testbench is the product's with
+both changes' testbench patches. ``make grade-pixel grade-top`` builds the grade in
+``build/grade_100``, and the product's sources, constraints and layouts are not changed by it.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only the core clock changes. The grade's functional and implementation SDCs set the period and
+then read the product's, and the test modes use the product's SDCs as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Item
+     - Product
+     - Grade
+   * - Core clock ``clk``
+     - 12.0 ns
+     - 10.0 ns
+   * - Register port ``reg_clk``, scan capture and shift
+     - 40 ns, 50 ns
+     - unchanged
+   * - Array inputs, strobes, event stream, register port
+     - 4.8, 5.4, 6.0, 16 ns
+     - unchanged
+   * - Partition ``px_*`` inputs and outputs
+     - 5.3 and 5.9 ns
+     - unchanged
+   * - Partition ``ctl_``, ``sts_``, ``mask_``, ``res_``, ``cfg_``, reset and scan ports
+     - 60% to the top (7.2 ns)
+     - 60% to the top (6.0 ns)
+   * - Top scan pins on ``clk``, functional mode
+     - 6.0 ns
+     - 4.8 ns
+   * - Crossings between ``clk`` and ``reg_clk``
+     - 12 ns
+     - 10 ns
+
+The partition budgets keep the product's split. Every signal between the levels is registered
+on both sides, so the top's 6.0 ns covers a clock-to-output, its buffers and up to 1,800 um of
+wire to the outer partitions, and the partition's 4.0 ns covers its input buffer and the wire to
+its register. Flat timing over the four placements confirms the split. The scan chains into the
+partitions are the exception, because they pass the top with no register: a partition takes
+6.0 ns at its scan inputs, and the top's buffers from the scan pins need about 1.2 ns as at
+12 ns, so the top's scan pins on ``clk`` get 4.8 ns in the functional mode. The test modes keep
+6.0 ns of their 50-ns cycle.
+
+RTL
+~~~
+
+At 10 ns the partition's longest path was the popcount's pair count, which summed the eight
+block counts one after another. The routed partition missed it by 0.01 ns in the flow's own
+extraction, and that slack set the partition view's minimum period to 10.008 ns, which the top's
+check of the view failed. The grade's patch adds the eight counts as a balanced tree
+three adders deep, with the same function and latency. The product keeps its RTL, where the path
+has about 2 ns to spare. No other path needed an RTL change: at placement the worst class of
+each level kept over 5% of the period (the run record gives the classes).
+
+Floorplan
+~~~~~~~~~
+
+The die stays 3840 x 1280 um with the same rows of partitions and SRAMs. The partition grows in
+height only. With the inhibit register synthesized, the cells other than well taps need
+81,635 um2 after the clock tree and repair, so the core needs 81,635 / (0.5 x 869.86 - 14.9) =
+194.4 um. That rounds up to 72 rows (195.84 um) and a die of 72 x 2.72 + 2 x 5.44 = 206.72 um,
+or 181,914 um2. The routed partition sits at 49.6%. The top's floorplan reads the partition's
+size from its abstract, so the partitions keep their north edge and channels and reach 13.6 um
+further south into the middle band.
+
+Clock tree
+~~~~~~~~~~
+
+The grade keeps the product's tree: the trunk up the central channel, the spine, the taps, the
+gated trees and the balance rounds. Two settings of the grade's own differ. At 10 ns the tap
+tree ended ``u_pixel2``'s ``clk`` pin 0.5 ns after ``u_pixel1``'s, and nine rounds of one
+``clkbuf_2`` left the outer pins 0.43 ns short of the target, so the grade takes twelve rounds.
+Extracted, the event FIFO's control registers on ``ev_ready`` lay 0.4 ns before the mean, where
+the 4 ns that the event stream's budget leaves them missed setup by 0.15 ns, so the routed stage
+delays the event and scan port registers once more, to within 0.1 ns of the mean. The product
+takes no routed port round.
+
+Power
+~~~~~
+
+Each SRAM counts as 6 mW in the drop analysis, its 5 mW at 83.3 MHz scaled with the clock. The
+armed-idle check runs the idle bench and the workload at 10 ns: the idle bench's clock line is
+changed to 10 ns in a copy, since the bench itself runs its clock at 12 ns.
