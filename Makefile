@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include scripts/eco_checks.mk
 -include scripts/metal_checks.mk
+-include scripts/stall_clear.mk
 
 .PHONY: help
 help:
