@@ -42,7 +42,7 @@ $(STALL_CLEAR)/swapped/bench: $(STALL_CLEAR_SWAPPED)/patched.txt $(STALL_CLEAR_B
 	$(call stall_clear_build,$(STALL_CLEAR_SWAPPED),$(@D))
 
 # Every run on the swapped copy must stop at stall_wins, then every run on the patched sources must
-# pass with the cover hit
+# pass with the checker bound and its cover hit
 check-stall-clear: $(STALL_CLEAR)/swapped/bench $(STALL_CLEAR)/patched/bench signoff/spc_top_metal.toml
 	@ulimit -c 0; status=0; runs=0; \
 	while read -r args; do \
@@ -68,10 +68,10 @@ check-stall-clear: $(STALL_CLEAR)/swapped/bench $(STALL_CLEAR)/patched/bench sig
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  grep -E '^stall_clear: (phase|[0-9]+ cases)' $$log | sed 's/^stall_clear: /  /'; \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'Assertion failed' $$log; then \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'Assertion failed' $$log && grep -qE 'cover stall_meets_clear hit [1-9]' $$log; then \
 	    echo "stall_clear: pass in $$milliseconds ms"; \
 	  else \
-	    echo "stall_clear: FAIL on the patched sources: $$(grep -m1 -E 'BENCH FAIL|Assertion failed' $$log || echo "$$last")"; status=1; \
+	    echo "stall_clear: FAIL on the patched sources: $$(grep -m1 -E 'BENCH FAIL|Assertion failed|no checker bound' $$log || echo "$$last")"; status=1; \
 	  fi; \
 	done < <($(STALL_CLEAR_RUNS)); \
 	if [ $$status = 0 ]; then echo "check-stall-clear: PASS, logs in $(STALL_CLEAR)"; \

@@ -2,10 +2,13 @@
 
 package spc_stall_clear_pkg;
 
-  // Pin cycles in which a clearing write of STATUS took effect, numbered from the first clk edge
-  int clear_cycles[$];
+  // Bound checkers, none where the top is simulated flat
+  int checkers = 0;
 
-  // Clearing cycles that met a stall at the pins
+  // Times of the rising clk edges that end a cycle in which a clearing write of STATUS took effect
+  realtime clear_times[$];
+
+  // Clearing cycles that met a stall
   int meetings = 0;
 
 endpackage

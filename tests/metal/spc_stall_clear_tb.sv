@@ -10,12 +10,12 @@ module spc_stall_clear_tb;
   localparam realtime REG_PERIOD = 40.0;
   localparam int FAR = 1 << 30;
 
-  // ev_ready rises FIFO_BEATS - 1 cycles before the stall, after the FIFO has filled, so that a beat
-  // is still waiting in the stall cycle however slowly the builder refills it
+  // ev_ready rises at most FIFO_BEATS - 1 cycles before the stall, after the FIFO has filled, so that
+  // a beat is still waiting in the stall cycle however slowly the builder refills it
   localparam int FIFO_BEATS = 16;
   localparam int FILL_CYCLES = 48;
 
-  // Offsets swept beyond the transfer on either side
+  // Cycles swept before reg_req rises and after reg_ack rises
   localparam int MARGIN = 3;
 
   // Clocks and resets
@@ -114,7 +114,7 @@ module spc_stall_clear_tb;
     $display("stall_clear: %s", text);
   endfunction
 
-  // Pin cycles are numbered by the rising clk edges before them, as in the checker
+  // Count pin cycles from 0, and note each stall at the rising edge that ends its cycle
   always @(posedge clk) begin
     if (rst_n && ev_valid === 1'b1 && ev_ready === 1'b0) stalls.push_back(cycle);
     cycle++;
@@ -172,29 +172,34 @@ module spc_stall_clear_tb;
     transfer(1, 1, address, data, read_data, raise_cycle);
   endtask
 
+  // Pin cycle that a rising clk edge at the given time ends
+  function automatic int cycle_at(realtime edge_time);
+    return $rtoi((edge_time - clk_period / 2) / clk_period + 0.5);
+  endfunction
+
   // Take the one clearing cycle that the checker recorded since the given count
   function automatic int clearing_cycle(int count_before, int raise_cycle);
     int clear;
-    if (clear_cycles.size() != count_before + 1)
-      fail($sformatf("%0d clearing cycles recorded for one write of STATUS, the checker must be bound into spc_top",
-                     clear_cycles.size() - count_before));
-    clear = clear_cycles[$];
+    if (clear_times.size() != count_before + 1) begin
+      fail($sformatf("the checker recorded %0d clearing cycles for one write of STATUS", clear_times.size() - count_before));
+      return raise_cycle;
+    end
+    clear = cycle_at(clear_times[$]);
     if (clear < raise_cycle || clear >= ack_rise_cycle)
       fail($sformatf("STATUS cleared in cycle %0d, outside the transfer from reg_req in cycle %0d to reg_ack in cycle %0d",
                      clear, raise_cycle, ack_rise_cycle));
     return clear;
   endfunction
 
-  // Clearing cycle and reg_ack rise against the raise of reg_req, measured with ev_ready high
-  int clear_delay[];
+  // reg_ack and, with the checker, the clearing cycle against the raise of reg_req, measured with ev_ready high
   int ack_delay[];
+  int clear_delay[];
 
   task automatic measure(int group);
     bit [31:0] read_data;
     int anchor;
     int raise_cycle;
-    int clear;
-    int count_before = clear_cycles.size();
+    int count_before = clear_times.size();
     release_cycle = 0;
     stall_cycle = -1;
     wait_fall(group);
@@ -202,12 +207,11 @@ module spc_stall_clear_tb;
     transfer(2 * reg_per_common, 1, STATUS, clear_word, read_data, raise_cycle);
     if (raise_cycle != anchor + 2 * clk_per_common)
       fail($sformatf("reg_req rose in cycle %0d, expected %0d", raise_cycle, anchor + 2 * clk_per_common));
-    clear = clearing_cycle(count_before, raise_cycle);
-    clear_delay[group] = clear - raise_cycle;
-    ack_delay[group] = ack_rise_cycle - clear;
+    ack_delay[group] = ack_rise_cycle - raise_cycle;
+    if (checkers > 0) clear_delay[group] = clearing_cycle(count_before, raise_cycle) - raise_cycle;
   endtask
 
-  // One stall at the given offset from the clearing cycle, then STALL read back
+  // One stall at the given offset from the raise of reg_req, then STALL read back
   task automatic sweep_case(int group, int offset, output bit stall_bit);
     bit [31:0] read_data;
     int start;
@@ -230,45 +234,65 @@ module spc_stall_clear_tb;
     end
     repeat (FILL_CYCLES) @(negedge clk);
 
-    // Plan the stall and the release against the coming raise of reg_req
+    // Plan the stall and the release against the coming raise of reg_req. Filling stalls end
+    // before reg_req rises, so that the planned stall is the only one after it.
     wait_fall(group);
     anchor = cycle;
     planned_raise = anchor + 2 * clk_per_common;
-    stall = planned_raise + clear_delay[group] + offset;
+    stall = planned_raise + offset;
     first_stall = stalls.size();
-    count_before = clear_cycles.size();
+    count_before = clear_times.size();
     stall_cycle = stall;
     release_cycle = stall - (FIFO_BEATS - 1);
+    if (release_cycle > planned_raise - 1) release_cycle = planned_raise - 1;
     if (release_cycle <= anchor) fail($sformatf("offset %0d leaves no time to raise ev_ready", offset));
 
     // Clear STALL across the stall
     transfer(2 * reg_per_common, 1, STATUS, clear_word, read_data, raise_cycle);
     if (raise_cycle != planned_raise)
       fail($sformatf("reg_req rose in cycle %0d, expected %0d", raise_cycle, planned_raise));
-    clear = clearing_cycle(count_before, raise_cycle);
-    if (clear != raise_cycle + clear_delay[group])
-      fail($sformatf("STATUS cleared in cycle %0d, %0d cycles after reg_req where %0d were measured", clear,
-                     clear - raise_cycle, clear_delay[group]));
+    if (ack_rise_cycle - raise_cycle != ack_delay[group])
+      fail($sformatf("reg_ack rose %0d cycles after reg_req where %0d were measured", ack_rise_cycle - raise_cycle,
+                     ack_delay[group]));
     while (cycle <= stall + 1) @(negedge clk);
 
     // Read STALL back
     transfer(1, 0, STATUS, 32'h0, read_data, raise_cycle);
     stall_bit = read_data[3];
 
-    // Check the stalls at the pins, then the bit
-    for (int i = first_stall; i < stalls.size(); i++) begin
-      if (stalls[i] >= release_cycle && stalls[i] != stall)
+    // Check the stalls at the pins
+    for (int i = first_stall; i < stalls.size(); i++)
+      if (stalls[i] >= planned_raise && stalls[i] != stall)
         fail($sformatf("a stall in cycle %0d besides the one planned in cycle %0d", stalls[i], stall));
-      if (stalls[i] < release_cycle && stalls[i] >= clear)
-        fail($sformatf("a filling stall in cycle %0d, after the clearing cycle %0d", stalls[i], clear));
-    end
     if (stalls.size() == first_stall || stalls[$] != stall)
       fail($sformatf("no stall in cycle %0d, ev_valid was low", stall));
-    expected = stall >= clear;
-    if (stall_bit !== expected)
-      fail($sformatf("STALL read %0d after a stall in cycle %0d and a clear in cycle %0d (offset %0d), expected %0d",
-                     stall_bit, stall, clear, stall - clear, expected));
+
+    // Check the bit against the clearing cycle
+    if (checkers > 0) begin
+      clear = clearing_cycle(count_before, planned_raise);
+      if (clear != planned_raise + clear_delay[group])
+        fail($sformatf("STATUS cleared %0d cycles after reg_req where %0d were measured", clear - planned_raise,
+                       clear_delay[group]));
+      expected = stall >= clear;
+      if (stall_bit !== expected)
+        fail($sformatf("STALL read %0d after a stall in cycle %0d and a clear in cycle %0d (offset %0d), expected %0d",
+                       stall_bit, stall, clear, stall - clear, expected));
+    end
   endtask
+
+  // Check a phase's reads at the ports: clear before reg_req rises, set from reg_ack on, and one switch
+  function automatic void check_reads(int group, int low, string reads);
+    for (int i = 0; i < reads.len(); i++) begin
+      int offset = low + i;
+      if (offset < 0 && reads[i] != "0")
+        fail($sformatf("phase %0d: STALL set after a stall %0d cycles before reg_req rose", group, -offset));
+      if (offset >= ack_delay[group] && reads[i] != "1")
+        fail($sformatf("phase %0d: STALL clear after a stall in the cycle in which reg_ack rose or later", group));
+      if (i > 0 && reads[i - 1] == "1" && reads[i] == "0")
+        fail($sformatf("phase %0d: STALL clear after a stall at offset %0d, set after one at %0d", group, offset,
+                       offset - 1));
+    end
+  endfunction
 
   // Set-up and run
   initial begin
@@ -333,33 +357,44 @@ module spc_stall_clear_tb;
     release_cycle = 0;
     write(CTRL, 32'hF1);
 
-    // Measure each phase, then sweep the stall across its clearing cycle
+    // Measure each phase, then sweep the stall across its transfer
+    if (checkers == 0)
+      note("no checker bound (a flat top), so the sweep is judged at the ports alone");
     for (int group = 0; group < reg_per_common; group++) begin
       string reads;
+      string where;
       int low;
       int high;
       reads = "";
       measure(group);
-      low = -(clear_delay[group] + MARGIN);
+      if (failed) break;
+      low = -MARGIN;
       high = ack_delay[group] + MARGIN;
-      if (high > FIFO_BEATS - 2) high = FIFO_BEATS - 2;
       for (int offset = low; offset <= high; offset++) begin
         bit stall_bit;
         sweep_case(group, offset, stall_bit);
+        if (failed) break;
         reads = {reads, stall_bit ? "1" : "0"};
         cases++;
-        if (offset == 0) meeting_cases++;
+        if (checkers > 0 && offset == clear_delay[group]) meeting_cases++;
       end
-      note($sformatf("phase %0d: clear %0d cycles after reg_req, %0d before reg_ack; offsets %0d to %0d read %s",
-                     group, clear_delay[group], ack_delay[group], low, high, reads));
+      if (failed) break;
+      check_reads(group, low, reads);
+      if (failed) break;
+      where = checkers > 0 ? $sformatf("clear in cycle %0d, ", clear_delay[group]) : "";
+      note($sformatf("phase %0d: %sreg_ack in cycle %0d; stalls in cycles %0d to %0d from reg_req read %s", group,
+                     where, ack_delay[group], low, high, reads));
     end
 
     // Check the cover
-    note($sformatf("%0d cases, %0d clearing writes, cover stall_meets_clear hit %0d times", cases,
-                   clear_cycles.size(), meetings));
-    if (meetings == 0) fail("cover stall_meets_clear was never hit");
-    if (meetings != meeting_cases)
-      fail($sformatf("cover stall_meets_clear hit %0d times, expected %0d", meetings, meeting_cases));
+    if (!failed && checkers > 0) begin
+      note($sformatf("%0d cases, %0d clearing writes, cover stall_meets_clear hit %0d times", cases,
+                     clear_times.size(), meetings));
+      if (meetings == 0) fail("cover stall_meets_clear was never hit");
+      if (meetings != meeting_cases)
+        fail($sformatf("cover stall_meets_clear hit %0d times, expected %0d", meetings, meeting_cases));
+    end
+    if (!failed && checkers == 0) note($sformatf("%0d cases", cases));
     if (!failed) $display("BENCH PASS");
     $finish;
   end
