@@ -44,12 +44,14 @@ $(STALL_CLEAR)/swapped/bench: $(STALL_CLEAR_SWAPPED)/patched.txt $(STALL_CLEAR_B
 # Every run on the swapped copy must stop at stall_wins, then every run on the patched sources must
 # pass with the checker bound and its cover hit
 check-stall-clear: $(STALL_CLEAR)/swapped/bench $(STALL_CLEAR)/patched/bench signoff/spc_top_metal.toml
+	@rm -rf $(STALL_CLEAR)/swapped/runs $(STALL_CLEAR)/patched/runs
+	@mkdir -p $(STALL_CLEAR)/swapped/runs $(STALL_CLEAR)/patched/runs
 	@ulimit -c 0; status=0; runs=0; \
 	while read -r args; do \
 	  runs=$$((runs + 1)); \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  echo "stall_clear: swapped copy, $$args"; \
-	  log=$(STALL_CLEAR)/swapped/$$name.log; \
+	  log=$(STALL_CLEAR)/swapped/runs/$$name.log; \
 	  $(PIN) $(STALL_CLEAR)/swapped/bench +verilator+seed+1 $$args +period_ns=12 > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if grep -q 'Assertion failed in .*u_stall_clear_check\.stall_wins' $$log && [ "$$last" != "BENCH PASS" ]; then \
@@ -62,7 +64,7 @@ check-stall-clear: $(STALL_CLEAR)/swapped/bench $(STALL_CLEAR)/patched/bench sig
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  echo "stall_clear: patched sources, $$args"; \
-	  log=$(STALL_CLEAR)/patched/$$name.log; \
+	  log=$(STALL_CLEAR)/patched/runs/$$name.log; \
 	  start=$$(date +%s%N); \
 	  $(PIN) $(STALL_CLEAR)/patched/bench +verilator+seed+1 $$args +period_ns=12 > $$log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
