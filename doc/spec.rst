@@ -968,3 +968,13 @@ the chain nets before and after the flop, and the tie nets of the groups used (a
 Each of these 50 nets is routed again. Where a new wire needs a track, the router may move the
 wires beside it, one on each side, so the bound allows two neighbours for each changed net: at
 most 150 nets rerouted.
+
+Verification
+~~~~~~~~~~~~
+
+The assertion ``stall_wins`` in ``tests/metal/spc_stall_clear_check.sv`` is bound into
+``control_regs`` by the extra bench ``spc_stall_clear_tb``, which sweeps one stall cycle across the
+clearing write at each phase of ``reg_clk`` and checks every read of ``STALL`` against the rule, so
+the priority no longer rests on the equivalence of the netlist alone. ``make check-stall-clear``
+shows the assertion failing on a copy of the sources in which the clear wins, then passing with its
+cover hit on the patched sources.

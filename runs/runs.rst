@@ -379,3 +379,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 77,632 partition, 82,967 ECO partition, 616,401 top
+   * - spc_top_metal-bench-3
+     - STALL priority checker bound into control_regs, extra bench sweeping one stall across the clearing write, make check-stall-clear failing the swapped copy at stall_wins and passing the patched sources (cover hit 3 times a run), coverage and mutants PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
