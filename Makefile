@@ -20,6 +20,7 @@ include tools/tools.mk
 -include scripts/eco_checks.mk
 -include scripts/metal_checks.mk
 -include scripts/grade_checks.mk
+-include scripts/stall_clear.mk
 
 .PHONY: help
 help:

@@ -978,6 +978,16 @@ each side, so the bound allows about two neighbours for each changed net. The bo
 rerouted. It was set for the 50 nets of the change before the flop was stitched, and it is not
 raised to 153 for the one net that the stitch adds.
 
+Verification
+~~~~~~~~~~~~
+
+The assertion ``stall_wins`` in ``tests/metal/spc_stall_clear_check.sv`` is bound into
+``control_regs`` by the extra bench ``spc_stall_clear_tb``, which sweeps one stall cycle across the
+clearing write at each phase of ``reg_clk`` and checks every read of ``STALL`` against the rule, so
+the priority no longer rests on the equivalence of the netlist alone. ``make check-stall-clear``
+shows the assertion failing on a copy of the sources in which the clear wins, then passing with its
+cover hit on the patched sources.
+
 100 MHz speed grade
 -------------------
 
