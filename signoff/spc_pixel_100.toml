@@ -64,6 +64,8 @@ files = [
   "build/grade_100/src/tb/spc_bench_if.sv",
   "build/grade_100/src/tb/spc_tb_pkg.sv",
   "build/grade_100/src/tb/spc_tests_pkg.sv",
+  "build/grade_100/src/tb/spc_stall_pkg.sv",
+  "build/grade_100/src/tb/spc_backlog_pkg.sv",
   "build/grade_100/src/tb/spc_port_checks.sv",
   "build/grade_100/src/tb/spc_tb.sv",
   "tests/gating/spc_gate_probe.sv",
