@@ -395,3 +395,11 @@ reach the stage that gives the figure.
      - --
      - --
      - --
+   * - spc_top_100-1
+     - 100 MHz grade, both levels routed twice at 10 ns: pair count as a balanced tree, top scan pins at 4.8 ns, 12 pin balance rounds and routed port rounds; partition and top slack, clocks and electrical PASS, flat timing and clock branches PASS; one locked bench run fails at 10 ns
+     - +0.177 partition, +0.158 top, +0.027 flat
+     - 0
+     - +0.110 partition, +0.081 top, +0.084 flat
+     - 0
+     - 0
+     - 81,635 partition
