@@ -53,3 +53,12 @@ signoff-pixel-100: grade-pixel
 
 signoff-top-100: grade-top
 	$(SIGNOFF) run signoff/spc_top_100.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Hand-off views of the grade, in a folder of their own inside the product's hand-off
+.PHONY: grade-handoff
+grade-handoff: grade-top
+	$(GRADE_MAKE) HANDOFF=$(BUILD)/handoff/grade_100 HANDOFF_WORK=$(BUILD)/handoff-work/grade_100 \
+	  HANDOFF_LEVELS='spc_pixel spc_top' HANDOFF_SDC_FOLDER=constraints/grade_100 \
+	  HANDOFF_PIXEL_SIGNOFF=signoff/spc_pixel_100.toml HANDOFF_PIXEL_LIMITS=signoff/spc_pixel_100.limits.toml handoff
+
+handoff: grade-handoff

@@ -18,12 +18,18 @@ $(HANDOFF)/$(1)/$(notdir $(2)): $(3)
 	mv $$@.partial $$@
 endef
 
-# Write a mode's constraints with its port file written in:
+# Write a mode's constraints with the project's files that it sources written in. A speed grade
+# names its own folder, whose SDC of a mode stands in for the product's.
+HANDOFF_SDC_FOLDER ?= constraints
+FLATTEN_SDC = python3 flow/common/flatten_sdc.py
+.SECONDEXPANSION:
+
 # $(call handoff_sdc,level,design)
 define handoff_sdc
-$(HANDOFF)/$(1)/$(2)_%.sdc: constraints/$(2)_%.sdc constraints/$(2)_ports.sdc
+$(HANDOFF)/$(1)/$(2)_%.sdc: $$$$(firstword $$$$(wildcard $(HANDOFF_SDC_FOLDER)/$(2)_$$$$*.sdc) constraints/$(2)_$$$$*.sdc) \
+  constraints/$(2)_ports.sdc flow/common/flatten_sdc.py
 	@mkdir -p $$(@D)
-	awk '$$$$1 == "source" && $$$$2 ~ /^constraints\// { while ((getline line < $$$$2) > 0) print line; close($$$$2); next } { print }' $$< > $$@.partial
+	$(FLATTEN_SDC) $$< > $$@.partial
 	@if grep -q '^source constraints/' $$@.partial; then echo "handoff: $$@ still sources a project file"; exit 1; fi
 	mv $$@.partial $$@
 endef
@@ -91,10 +97,13 @@ $(eval $(call handoff_sdc,spc_pixel_eco,spc_pixel))
 $(eval $(call handoff_pins,spc_pixel_eco,spc_pixel,$(HANDOFF_ECO)/final/spc_pixel.def,$(ECO_HANDOFF_NEEDS)))
 
 # Budgets of both partition levels, which share their ports and constraints
-$(HANDOFF)/%/spc_pixel_budgets.txt: $(HANDOFF)/%/spc_pixel_pins.csv signoff/spc_pixel.toml signoff/spc_pixel.limits.toml
+HANDOFF_PIXEL_SIGNOFF ?= signoff/spc_pixel.toml
+HANDOFF_PIXEL_LIMITS ?= signoff/spc_pixel.limits.toml
+
+$(HANDOFF)/%/spc_pixel_budgets.txt: $(HANDOFF)/%/spc_pixel_pins.csv $(HANDOFF_PIXEL_SIGNOFF) $(HANDOFF_PIXEL_LIMITS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(file >$(HANDOFF_WORK)/budgets.py,$(HANDOFF_BUDGETS_PY))
-	python3 $(HANDOFF_WORK)/budgets.py signoff/spc_pixel.toml signoff/spc_pixel.limits.toml $< $* > $@.partial
+	python3 $(HANDOFF_WORK)/budgets.py $(HANDOFF_PIXEL_SIGNOFF) $(HANDOFF_PIXEL_LIMITS) $< $* > $@.partial
 	mv $@.partial $@
 
 # Top, from its final layout
@@ -117,9 +126,9 @@ HANDOFF_TOP_SPEF_ss_100C_1v60 := $(TOP_FINAL)/spc_top_ss_100C_1v60.spef
 HANDOFF_TOP_SPEF_tt_025C_1v80 := $(HANDOFF_TOP_WORK)/spc_top_tt_025C_1v80.spef
 HANDOFF_TOP_SPEF_ff_n40C_1v95 := $(TOP_FINAL)/spc_top_ff_n40C_1v95.spef
 
-$(HANDOFF_TOP_WORK)/spc_top_views.sdc: $(TOP_SDC) $(TOP_SDCS)
+$(HANDOFF_TOP_WORK)/spc_top_views.sdc: $(TOP_SDC) $(TOP_SDCS) flow/common/flatten_sdc.py
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	$(FLATTEN_SDC) --drop set_driving_cell $< > $@
 
 $(HANDOFF_TOP_WORK)/spc_top_%.lib: $(TOP_HANDOFF_NEEDS) $(HANDOFF_TOP_WORK)/spc_top_views.sdc flow/common/views.tcl \
   $(foreach corner,$(KIT_CORNERS),$(HANDOFF_TOP_LIBS_$(corner)))
