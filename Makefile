@@ -52,11 +52,18 @@ ci-top-early: pixel-views-placed
 ci-grade-function: grade-src
 	$(SIGNOFF) run signoff/spc_pixel_100.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci-spc_pixel_100
 	$(SIGNOFF) run signoff/spc_top_100.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci-spc_top_100
-.PHONY: ci-grade-function
+
+# Early sign-off of the grade: its placed partition, and its top's netlist against the placed partition's views
+ci-grade-early: grade-src
+	$(GRADE_MAKE) pixel-place pixel-views-placed top-synth
+	$(SIGNOFF) run signoff/spc_pixel_100.toml --early $(GRADE)/spc_pixel/spc_pixel_placed.def -j $(THREADS) --out $(BUILD)/signoff/early-spc_pixel_100
+	$(SIGNOFF) run signoff/spc_top_100.toml --early $(GRADE)/spc_top/synth/spc_top.v -j $(THREADS) --out $(BUILD)/signoff/early-spc_top_100
+.PHONY: ci-grade-function ci-grade-early
 
 # Every CI step runs, and the last line counts them
 CI_STEPS := ci-pixel-function ci-top-function pixel-ci pixel-equiv ci-pixel-early ci-top-early \
-  pixel-check-floorplan pixel-check-floorplan-cases eco-function metal-function ci-grade-function
+  pixel-check-floorplan pixel-check-floorplan-cases eco-function metal-function ci-grade-function \
+  ci-grade-early
 
 ci:
 	@passed=0; failed=0; failures=""; \

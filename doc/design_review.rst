@@ -8,7 +8,9 @@ alone, before it was built (rows L1 to L6). Each of these findings was checked a
 views, the cell Liberty and the plan, and the plan was fixed. No requirement was eased.
 
 The later rows come from the work itself: mutants that survive the partition's testbenches (G1 to
-G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M3).
+G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M3). A review of release
+1.2 gave rows V1 and V2, and changed M1 and M2. The 100 MHz grade's first builds gave rows T1 to
+T5.
 
 The column *Covered by* names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run
 that covers the finding, and its latest figure. Unless a row names another run, that is
@@ -280,13 +282,15 @@ rule that no test at the ports can check.
        comes up to 0.75 ns after the gated leaf of the flop before it on its chain
        (``u_mask_store.address0[7]``), and flat timing read -0.885 ns of hold at ss on its scan
        input.
-     - The flop is taken off its chain. The flop before it drives the one after it, and its scan
-       input is tied low from its group's tie cell. No spare flop of the top has an always-on flop
-       before it on a chain. ``STALL`` is the one top flop outside every chain, so scan does not
-       test it.
-     - Scan shift through the 20 top chains with the flop off them, and the test-mode equivalence
-       job of the metal-only change (``spc_top_metal-1``). Both pass in ``release-6``.
-     - open
+     - The flop was first taken off its chain. It is now stitched, in metal only, behind
+       ``u_register_port.ready_delay[3]``, the nearest chain flop on its own always-on leaf, so
+       both are clocked at one arrival. Its scan input holds by +0.308 ns at ff and +1.145 ns at
+       ss, and every ``clk`` chain holds 3,943 flops again.
+     - Scan shift through all 20 top chains with the flop on ``scan_in[1]``, both equivalence jobs
+       of the metal-only change, flat timing, the clock branch check, and sign-off's slack,
+       clocks, electrical and frozen groups (``spc_top_metal-2``). A whole clean sign-off run has
+       not taken it yet.
+     - closed
    * - M2
      - low
      - Metal-only change. A stall in the cycle of the clearing write must win and leave ``STALL``
@@ -297,11 +301,14 @@ rule that no test at the ports can check.
        changed netlist is proved equal to that RTL. ``stall_bit`` checks what the ports make
        certain, that a stall lasting from before the request to the cycle before ``reg_ack``
        leaves ``STALL`` set. Only a property bound into the register logic, as the gating
-       checkers are, can prove the priority itself.
-     - Sign-off's ``rtl`` and ``equiv`` groups of ``spc_top_metal``, the functional and test-mode
-       equivalence jobs, and ``stall_bit`` (``spc_top_metal-bench-1``). All pass in
-       ``release-6``.
-     - open
+       checkers are, can show the priority itself, and one now does.
+     - The assertion ``stall_wins``, bound into ``control_regs`` by the extra bench
+       ``spc_stall_clear_tb``, which sweeps one stall cycle across the clearing write at each
+       phase of ``reg_clk`` and covers the stall in the clearing cycle (``spc_top_metal-bench-3``).
+       ``make check-stall-clear`` shows it failing on a copy in which the clear wins. Sign-off's
+       mutant runs build the top flat and cannot bind it, so there the bench checks the pins
+       alone.
+     - closed
    * - M3
      - low
      - Metal-only change. Mutants of ``spc_top_metal`` survive its testbenches. In the default
@@ -324,4 +331,59 @@ rule that no test at the ports can check.
        by the main bench alone and do not name their survivors. Every mutant drawn into the
        ``STALL`` logic (21, 25 and 23 of three draws) fails ``stall_bit``
        (``spc_top_metal-bench-1``).
+     - open
+   * - V2
+     - low
+     - The table lost rows S1 to S5, L1 to L6 and G1 to G3 when the spare cells' row was written
+       over S1, while the README and the commit messages cite G1 to G3 and M1 to M3.
+     - The rows are restored from the table's history, the spare cells have row P1, M1 to M3 are
+       added, and every row names its latest run.
+     - This table. Every row that a document, the README or a commit message cites is in it.
+     - closed
+   * - T1
+     - medium
+     - 100 MHz grade. The popcount's pair count summed eight block counts in a row. At 10 ns the
+       flow's extraction missed it by 0.01 ns, so the partition view's minimum period was
+       10.008 ns and the top's check of the view failed on all four partitions.
+     - The grade's RTL patch adds the counts as a balanced tree, three adders deep, with the same
+       function and latency. The product keeps its RTL.
+     - The view's minimum period is 9.760 ns, and the partition passes sign-off's slack group at
+       +0.177 ns (``spc_top_100-1``).
+     - closed
+   * - T2
+     - medium
+     - 100 MHz grade. The scan chains into the partitions pass the top unregistered. The top's
+       scan pins took 6.0 ns and the partitions 60% of 10 ns, also 6.0 ns, which left the top's
+       buffers nothing: -0.330 ns from ``scan_in[11]`` to ``u_pixel1``.
+     - The grade's top scan pins on ``clk`` take 4.8 ns in the functional mode, keeping the
+       product's 1.2 ns for the top's buffers. The test modes keep 6.0 ns.
+     - Sign-off's slack group of ``spc_top_100`` passes at +0.158 ns (``spc_top_100-1``).
+     - closed
+   * - T3
+     - medium
+     - 100 MHz grade. The tap tree put ``u_pixel2``'s clk pin 0.5 ns after ``u_pixel1``'s, and
+       nine balance rounds left the outer pins 0.43 ns short, so boundary registers of
+       ``u_pixel2`` lay up to 0.74 ns early after the routed rounds.
+     - Twelve pin balance rounds in the grade.
+     - The clock branch check: boundary registers within 0.279 ns at ss and 0.103 ns at ff of
+       their joint mean (bar 0.300 ns) (``spc_top_100-1``).
+     - closed
+   * - T4
+     - low
+     - 100 MHz grade. Extracted, the event FIFO's control registers on ``ev_ready`` came 0.4 ns
+       before the mean, and the 4 ns that the event stream leaves them missed setup by 0.15 ns.
+     - A routed round delays the event and scan port registers on the extracted wires, to within
+       0.1 ns of the mean. The product takes no such round.
+     - Sign-off's slack and clocks groups of ``spc_top_100``: port register skew 0.078 ns
+       (``spc_top_100-1``).
+     - closed
+   * - T5
+     - low
+     - 100 MHz grade. The locked testbench's run ``+test=stalls +then=stall_bit`` counts two
+       stall cycles where it meant one at 10 ns, because the event reaches the pins while the
+       bench's own register write is still under way. It passes at 11 and 12 ns on the same
+       sources, so the design is not at fault.
+     - None here: the testbench is locked. The run stays in the grade's bench as a listed miss,
+       which also stops the coverage and mutant groups of ``spc_top_100``.
+     - ``spc_top_100-1``.
      - open

@@ -149,3 +149,19 @@ plusargs = [
   "+test=random +seed=1"
 ]
 timescale = "1ns/1ps"
+
+# A stall in the cycle in which a write clears STATUS.STALL, swept across that cycle at each phase of
+# reg_clk against clk, with the checker bound into the design
+[[extra_bench]]
+top = "spc_stall_clear_tb"
+files = [
+  "tests/metal/spc_stall_clear_pkg.sv",
+  "tests/metal/spc_stall_clear_check.sv",
+  "tests/metal/spc_stall_clear_tb.sv"
+]
+plusargs = [
+  "+reg_phase=2.45",
+  "+reg_phase=1.4 +clear_word=ffffffff",
+  "+reg_phase=0.7 +clear_word=0000000f"
+]
+timescale = "1ns/1ps"
