@@ -25,7 +25,6 @@ set_design_rules -same_polarity
 link_design $design
 
 # Read the constraints, which may source the sign-off helper and the product's constraints
-set synthesis_constraints 1
 set sdc_dirs {}
 foreach dir $::env(SYNTH_SDC_DIR) {
   lappend sdc_dirs -read_dir $dir
