@@ -136,3 +136,14 @@ check-spares-cases:
 	@mkdir -p $(dir $(SPARES_CASE_DEF))
 	sed 's/^\( *- spare_register_0_inv_2_0 sky130_fd_sc_hd__\)inv_2 /\1inv_4 /' $(SPARES_TOP_DEF) > $(SPARES_CASE_DEF)
 	$(call expect_fail,$(SPARES) --def $(SPARES_CASE_DEF),^spares: FAIL .*spare_register_0_inv_2_0 is a sky130_fd_sc_hd__inv_4,spares: a resized spare inverter)
+
+# Mask SRAM derates: the ratios of the kit's standard-cell corners, and the SDC's factors and SRAM
+# clock pin uncertainties against them. The committed output is constraints/sram_derate.txt.
+.PHONY: check-sram-derate
+check-sram-derate:
+	@mkdir -p $(CHECKS)
+	@PYTHONDONTWRITEBYTECODE=1 python3 scripts/sram_derate.py --sdc constraints/spc_top_ports.sdc > $(CHECKS)/sram_derate.txt.partial \
+	  || { cat $(CHECKS)/sram_derate.txt.partial; exit 1; }
+	@mv $(CHECKS)/sram_derate.txt.partial $(CHECKS)/sram_derate.txt
+	@if diff -u constraints/sram_derate.txt $(CHECKS)/sram_derate.txt; then echo "sram_derate: the SDC matches constraints/sram_derate.txt"; \
+	else echo "sram_derate: the ratios differ from constraints/sram_derate.txt"; exit 1; fi
