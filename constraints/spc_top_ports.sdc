@@ -9,10 +9,28 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Mask SRAMs have a typical view only, so they take 10% on their own arcs.
+# Mask SRAMs have a typical view only (TT_1p8V_25C), which stands in at every
+# corner. Their arcs take the kit's own corner ratios instead: scripts/sram_derate.py
+# reads them from the standard cells' Liberty at the middle of their tables and
+# takes the pessimistic side with this file's 5% on top, since a derate on a cell
+# replaces the design's there (constraints/sram_derate.txt, the specification's
+# SRAM timing derates). One late and one early factor serve both corners.
+# Delays: the largest ss/tt ratio (2.668) x 1.05 and the smallest ff/tt (0.616) x 0.95.
 set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -cell_delay -early 0.90 $sram_cells
-set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_delay -early 0.58 $sram_cells
+set_timing_derate -cell_delay -late 2.81 $sram_cells
+# Checks: the SRAM's setup constraint is 0.103 ns and its hold constraint -0.056 ns
+# at every point of its tables. OpenSTA scales the setup constraint by -cell_check
+# -late: the flop's largest setup ratio (1.974) x 1.05. It scales the hold constraint
+# by -cell_check -early, sign and all, so the pessimistic factor, the flop's smallest
+# hold ratio (0.615) x 0.95 = 0.58, lies below 1, which sign-off's sdc check reads as
+# a derate that helps. The same amount goes on the hold uncertainty of the SRAM clock
+# pins instead: 0.05 of the clocks' and (1 - 0.58) x 0.056 = 0.024 ns. A pin's
+# uncertainty replaces its clock's, so the setup side repeats the clocks' 0.36.
+set_timing_derate -cell_check -late 2.08 $sram_cells
+set sram_clock_pins [get_pins u_mask_store.u_mask*.u_sram/clk*]
+set_clock_uncertainty -setup 0.36 $sram_clock_pins
+set_clock_uncertainty -hold 0.074 $sram_clock_pins
 
 # Data slew
 # The SRAM Liberty limits its address and mask pins to 0.04 ns, below what any
