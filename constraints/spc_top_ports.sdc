@@ -27,10 +27,14 @@ set_timing_derate -cell_delay -late 2.81 $sram_cells
 # a derate that helps. The same amount goes on the hold uncertainty of the SRAM clock
 # pins instead: 0.05 of the clocks' and (1 - 0.58) x 0.056 = 0.024 ns. A pin's
 # uncertainty replaces its clock's, so the setup side repeats the clocks' 0.36.
+# Hold is timed behind a built tree only. Synthesis, which reads a pin's uncertainty
+# for every clock and warns on it (SDC-002), does not get these lines.
 set_timing_derate -cell_check -late 2.08 $sram_cells
-set sram_clock_pins [get_pins u_mask_store.u_mask*.u_sram/clk*]
-set_clock_uncertainty -setup 0.36 $sram_clock_pins
-set_clock_uncertainty -hold 0.074 $sram_clock_pins
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set sram_clock_pins [get_pins u_mask_store.u_mask*.u_sram/clk*]
+  set_clock_uncertainty -setup 0.36 $sram_clock_pins
+  set_clock_uncertainty -hold 0.074 $sram_clock_pins
+}
 
 # Data slew
 # The SRAM Liberty limits its address and mask pins to 0.04 ns, below what any

@@ -164,8 +164,8 @@ def sdc_numbers(path):
         "delay late": r"^set_timing_derate -cell_delay -late ([\d.]+) \$sram_cells",
         "check early": r"^set_timing_derate -cell_check -early ([\d.]+) \$sram_cells",
         "check late": r"^set_timing_derate -cell_check -late ([\d.]+) \$sram_cells",
-        "pin setup": r"^set_clock_uncertainty -setup ([\d.]+) \$sram_clock_pins",
-        "pin hold": r"^set_clock_uncertainty -hold ([\d.]+) \$sram_clock_pins",
+        "pin setup": r"^\s*set_clock_uncertainty -setup ([\d.]+) \$sram_clock_pins",
+        "pin hold": r"^\s*set_clock_uncertainty -hold ([\d.]+) \$sram_clock_pins",
     }
     for key, pattern in patterns.items():
         values = re.findall(pattern, text, re.M)
