@@ -328,7 +328,7 @@ def main():
              "unit that holds that gate. Boundary registers launch or capture on the "
              + ", ".join(f"{prefix}" for prefix in args.boundary) + " pins of a copy.",
              "The joint mean is taken over both sides of a copy, and for all copies over every boundary register.",
-             "The SRAM clock arrivals come from the typical view with the SDC's 10% derate, so they are estimates.",
+             "The SRAM clock arrivals take the typical view's pin load; the SDC's SRAM derates act on the SRAM's own arcs only.",
              ""]
     lines += sections + summaries
     lines += [f"failed: {failure}" for failure in failures]

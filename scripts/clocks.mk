@@ -22,7 +22,7 @@ CLOCK_TOP_UNITS := u_correction u_builder u_fifo u_control u_mask_store u_sequen
   u_gate_always
 
 # One session per corner, run one after the other within the thread budget.
-# The SRAM has a typical view only, which the SDC derates by 10% at both corners.
+# The SRAM has a typical view only, which stands in at both corners with the SDC's SRAM derates.
 CLOCK_BRANCHES = $(CLOCK_PYTHON) scripts/clock_branches.py --pnr '$(PNR)' --jobs 1 --threads $(CLOCK_THREADS) \
   --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(CLOCK_TOP_VIEWS)/$(CLOCK_SRAM).lef \
   --lib $(CLOCK_SLOW)=$(KIT_SLOW_LIB) --lib $(CLOCK_SLOW)=$(CLOCK_TOP_VIEWS)/$(CLOCK_SRAM).lib \

@@ -36,7 +36,8 @@ FLAT_TYPICAL := tt_025C_1v80
 FLAT_FAST := ff_n40C_1v95
 
 # Flat timing in every mode at the slow, typical and fast corners.
-# The SRAM has a typical view only, which the SDC derates by 10% at every corner.
+# The SRAM has a typical view only, which stands in at every corner with the SDC's SRAM derates
+# (late 2.81, early 0.58, setup check 2.08, 0.024 ns more hold at its clock pins).
 FLAT_TIMING = $(FLAT_PYTHON) scripts/flat_timing.py --pnr '$(PNR)' --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
   --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(FLAT_TOP_VIEWS)/$(FLAT_SRAM).lef \
   --lib $(FLAT_SLOW)=$(KIT_SLOW_LIB) --lib $(FLAT_SLOW)=$(FLAT_TOP_VIEWS)/$(FLAT_SRAM).lib \

@@ -201,7 +201,7 @@ def main():
               f"top SPEF {args.top_spef}", f"partition SPEF {args.pixel_spef}, read once per copy",
               "Slacks in ns. Setup includes recovery checks and hold includes removal checks.",
               "A path crosses into a copy through one of its input pins and out through an output pin.",
-              "SRAM arcs come from the typical view with the SDC's 10% derate, so SRAM paths are estimates.", ""]
+              "SRAM arcs come from the typical view with the SDC's SRAM derates (the kit's corner ratios), so SRAM paths are estimates.", ""]
     lines += sections
     figures = ", ".join(f"worst {side} {value[0]:.3f} ns ({value[1]})" for side, value in worst.items() if value)
     lines += [f"failed: {failure}" for failure in failures]
