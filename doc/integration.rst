@@ -689,10 +689,12 @@ SRAM timing
 -----------
 
 The SRAM ``sky130_sram_1kbyte_1rw1r_32x256_8`` has a typical view only. The top uses it at every
-corner, with a 10% derate on its arcs, and the top's timing views use it in the same way. Every
-figure on a path through the SRAMs is therefore an estimate: the mask reads into the capture
-registers, the mask bits into the partitions, and the SRAM clock arrivals. The SRAMs' power in
-the drop analysis is the 5 mW allowance.
+corner with derates taken from the kit's own standard-cell corners (the specification's *SRAM
+timing derates*): 2.81 on its late arcs, 0.58 on its early arcs, 2.08 on its setup constraint and
+0.024 ns more hold uncertainty at its clock pins. The top's timing views and the hand-off SDCs read
+the same constraints. Every figure on a path through the SRAMs is still an estimate: the mask reads
+into the capture registers, the address, data and control pins of the SRAMs, and the SRAM clock
+arrivals. The SRAMs' power in the drop analysis is the 5 mW allowance.
 
 Hand-off files
 --------------
@@ -742,7 +744,9 @@ The mode SDCs are the sign-off constraints with the port file of each level writ
 source ``/opt/signoff/sdc.tcl`` of the sign-off command, which places the port delays at the mean
 clock arrival of the layout. Without that file, define ``at_mean_arrival`` to return
 ``-clock clk`` (or ``-clock reg_clk``), which counts the delays from the ideal clock edge, and
-allow for the latencies above.
+allow for the latencies above. The top's SDCs add the SRAMs' extra hold uncertainty at their clock
+pins only where ``::clock_tree_built`` is 1, as in sign-off and in the flow after the clock tree:
+set it before reading them to time a routed top.
 
 The pin order lists one row for each pin shape. The order counts along each edge from west to
 east on the north and south edges and from south to north on the east and west edges. The

@@ -363,6 +363,114 @@ budget less 0.5 ns for the top's buffer and wire: input delay 4.8 + 0.5 = 5.3 ns
 5.4 + 0.5 = 5.9 ns. Minimum delays are 0 ns. Flat timing of both levels with extracted
 parasitics, over all four placements, confirms the split.
 
+SRAM timing derates
+-------------------
+
+The mask SRAM ``sky130_sram_1kbyte_1rw1r_32x256_8`` ships one Liberty view, ``TT_1p8V_25C``, and
+that view stands in at ss_100C_1v60 and ff_n40C_1v95. Its arcs are therefore scaled by how far the
+kit's own standard cells move between tt_025C_1v80 and those corners. ``scripts/sram_derate.py``
+reads the ratios from the cells' Liberty files and prints the factors
+(``constraints/sram_derate.txt``; ``make check-sram-derate`` compares them with the SDC).
+
+Cells and points. The delay arcs are a gate (``nand2_1`` A to Y), a buffer (``buf_4`` A to X) and
+the flop's clock to output (``dfxtp_1`` CLK to Q), rise and fall. Each is read at the middle of its
+7 x 7 table (row 4, column 4), away from the table's edges, where a 10 ps or 5 ns input slew or a
+near-empty or largest load weights only the intrinsic or only the load part of the delay. Two
+middle points are read. The same point is the typical table's middle (0.122 ns and the cell's
+middle load), looked up in every corner, which gives the corner's change alone. The own point is
+each corner's own middle: the kit widens the slow grid (input slews to 5 ns, loads up to twice), so
+its middle is a stage with the slower input transition that the slow corner's drivers give. The
+SRAM's table does not depend on its input slew at all, so the same point alone would leave that
+part of the slowdown out. The checks are the flop's D setup and hold against CLK at the typical
+grid's middle (0.5 ns on both pins) in every corner. The slow grid's own middle is a 2.5 ns
+transition, far above the 0.75 ns that the SDC allows at the SRAM pins, so it is not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Arc (``sky130_fd_sc_hd__``)
+     - ss/tt, same point
+     - ff/tt, same point
+     - ss/tt, own point
+     - ff/tt, own point
+   * - ``nand2_1`` A to Y, fall / rise
+     - 1.860 / 1.387
+     - 0.616 / 0.815
+     - 2.668 / 2.035
+     - 0.679 / 0.872
+   * - ``buf_4`` A to X, fall / rise
+     - 1.598 / 1.647
+     - 0.741 / 0.679
+     - 1.963 / 2.135
+     - 0.756 / 0.705
+   * - ``dfxtp_1`` CLK to Q, fall / rise
+     - 1.863 / 1.935
+     - 0.655 / 0.647
+     - 2.082 / 2.181
+     - 0.666 / 0.665
+   * - ``dfxtp_1`` D setup, rise / fall
+     - 1.974 / 1.655
+     - 0.592 / 0.945
+     -
+     -
+   * - ``dfxtp_1`` D hold, rise / fall
+     - 1.708 / 1.170
+     - 0.615 / 1.078
+     -
+     -
+
+Factors. Each takes the pessimistic side of the ratios, with the SDC's 5% of on-chip variation on
+top: a derate set on a cell replaces the design's 0.95 and 1.05 for that cell rather than adding
+to them (an OpenSTA session on the built top showed the SRAM's read arc at exactly 1.10 times its
+table with the old factor), and the SRAMs vary across the die like any other cell.
+
+* Late delay: the largest slow ratio, 2.668 x 1.05 = 2.801, rounded up to **2.81**.
+* Early delay: the smallest fast ratio, 0.616 x 0.95 = 0.585, rounded down to **0.58**.
+* Setup check: the largest setup ratio of either corner, 1.974 x 1.05, rounded up to **2.08**.
+* Hold check: the smallest hold ratio of either corner, 0.615 x 0.95, rounded down to 0.58.
+
+Both delay factors lie well outside sign-off's bar of 10% for an instance with a typical view
+only. ``set_timing_derate -cell_delay`` does not touch the SRAM's setup and hold constraints
+(0.103 and -0.056 ns at every point of its tables). In an OpenSTA session on the built top,
+``-cell_check -late`` multiplied the setup constraint and left hold alone, and ``-cell_check
+-early`` multiplied the hold constraint, sign and all: 2.0 moved it to -0.112 ns and gained
+0.056 ns of hold slack, 0.5 moved it to -0.028 ns and lost 0.028 ns. The setup factor is therefore
+``-cell_check -late 2.08``. For hold the pessimistic factor is the one below 1, but sign-off's sdc
+check reads any early check derate below 1 as a derate that helps (it failed so in run
+``spc_top-sram-derate-1``). The hold table is flat, so the same amount, (1 - 0.58) x 0.056 =
+0.024 ns, is added to the hold uncertainty of the 16 SRAM clock pins instead (0.074 ns). A pin's
+uncertainty replaces its clock's, so those pins repeat the clocks' 0.36 ns for setup. Synthesis
+reads a pin's uncertainty for every clock and stops on its warning, so the two pin lines apply
+only where ``::clock_tree_built`` is 1, as in sign-off and in every stage from the clock tree on,
+where hold is timed.
+
+One factor each way for both corners. OpenSTA's derates have no corner, and the flow's stage
+sessions load the slow and fast corners together, so one late and one early factor act on both.
+Sign-off loads one corner a session from the same SDC, so each of its sessions sees both as well.
+The late factor binds setup at ss and must cover the largest slow ratio. At ff it times the SRAM
+at 2.81 times its typical delay where the fast ratios give 0.62 to 0.87, which is pessimistic for
+setup there. The early factor binds hold at ff and must lie under the smallest fast ratio. At ss
+it times the SRAM at 0.58 times its typical delay where the slow ratios give 1.39 to 2.67, which
+is pessimistic for hold there. The checks follow the same reasoning, and sign-off's typical
+corner takes the same factors, pessimistic both ways.
+
+The kit's older macro of the same organization, ``sram_1rw1r_32_256_8_sky130``, is not used. Its
+SS and FF views are at 1.8 V and 25 C only and differ from TT by exactly 1.10 and 0.90 on the read
+arc, the same 10% as the old factors. They cover the process alone, all three name
+process 1.0 in their operating conditions, and their setup and hold (0.165 and -0.052 ns) are the
+same in every view, so they do not show what 1.60 V at 100 C or 1.95 V at -40 C do. Its TT views
+at 1.7 and 1.9 V move the read arc by +6% and -5%, and at 0 C by -23%, but at 100 C the read arc
+is 13.2 times the 25 C one (6.30 ns against 0.478), which no cell of the kit comes near (the
+cells' tt_100C_1v80 views lie within 8% of tt_025C_1v80 on the arcs above), so its temperature
+views cannot be trusted either.
+
+The factors are in ``constraints/spc_top_ports.sdc``, which the functional, capture and shift
+modes and the flow's SDC all source. The top's stage sessions and its hand-off timing views
+(``flow/handoff.mk`` writes ``spc_top_views.sdc`` from ``constraints/spc_top_flow.sdc``) read it
+that way, the hand-off SDCs carry it written in, and the flat timing and clock-branch checks read
+the mode SDCs. The partition instantiates no SRAM and its constraints name none.
+
 Floorplan
 ---------
 
