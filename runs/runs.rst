@@ -379,3 +379,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 77,632 partition, 82,967 ECO partition, 616,401 top
+   * - spc_top-sram-derate-1
+     - SRAM derates from the kit's corners (delay 2.81 late and 0.58 early, setup check 2.08, 0.024 ns more hold at the SRAM clock pins); release 1.2's top and a rebuilt top, slack, clocks and electrical PASS, every SRAM path class met
+     - +1.439 top (same layout), +1.329 top (rebuilt)
+     - 0
+     - +0.056 top (same layout), +0.054 top (rebuilt)
+     - --
+     - 0 (router)
+     - --
