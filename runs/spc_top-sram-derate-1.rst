@@ -123,7 +123,12 @@ build/signoff/sram-after-same-layout``. Rebuilt is ``make top-gds top-antennas C
 the new SDC and the same groups into ``build/signoff/sram-after-rebuilt``. Each class is the worst
 slack over its paths in the functional mode, from ``scripts/sram_paths.py`` on each sign-off
 folder, which sets up its sessions as sign-off does and gave sign-off's own worst slacks (read
-setup 4.7166, 4.1148 and 4.6583 ns at ss equal the runs' ``sta.tsv``).
+setup 4.7166, 4.1148 and 4.6583 ns at ss equal the runs' ``sta.tsv``). Before, for example::
+
+    python3 scripts/sram_paths.py --signoff /var/cache/tidewater/release6/main/build/signoff/spc_top \
+      --root /var/cache/tidewater/release6/main --work WORK --modes func capture shift --jobs 2
+
+and after, ``--signoff build/signoff/sram-after-same-layout --root .`` (or ``sram-after-rebuilt``).
 
 The classes: read, from the SRAM clock pins after the falling edge, clk to dout, the buffer and
 the mask capture register (512 paths); mask bits, from the mask capture registers to the partition
