@@ -87,9 +87,11 @@ Tries
    SRAM clock pins, the same requirement as the factor, since the table is flat. A pin's
    uncertainty replaces its clock's (the SRAM pins' setup slack rose by 0.36 ns when only hold was
    set on them), so those pins repeat 0.36 ns for setup. Sign-off's sdc group passed on the
-   release layout, and so did slack, clocks and electrical. The rebuild stopped in synthesis::
+   release layout, and so did slack, clocks and electrical. The rebuild stopped in synthesis,
+   which warned that it reads a pin's uncertainty for every clock at that pin, and the flow
+   stops on any constraint warning of synthesis (the excerpt is kept with the tools' log
+   excerpts)::
 
-       Warning: [SDC-002] constraints/spc_top_ports.sdc:32: set_clock_uncertainty: on a pin it is read for every clock, where it is larger
        synthesis: a constraint failed or matched nothing
 
 3. As 2, with the two pin uncertainties set only where ``::clock_tree_built`` is 1. Hold is timed

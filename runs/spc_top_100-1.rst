@@ -39,11 +39,9 @@ First build
 
 The partition passed sign-off's slack, clocks and electrical groups (+0.114 ns setup, +0.110 ns
 hold), but its timing view gave a minimum period of 10.008 ns. The view is written from the
-flow's extraction, where the pair count missed by 0.01 ns::
-
-    u_popcount.pair_count[7]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)   11.14   11.15   -0.01 (VIOLATED)
-
-The path is eight adders of block counts in a row, about 6 ns of ``fa_1`` carries at ss.
+flow's extraction, where the path into ``u_popcount.pair_count[7]`` missed by 0.01 ns (arrival
+11.15 ns against 11.14 ns required). The path is eight adders of block counts in a row, about
+6 ns of ``fa_1`` carries at ss.
 
 The top failed sign-off's slack and clocks groups::
 
