@@ -758,3 +758,35 @@ set it before reading them to time a routed top.
 The pin order lists one row for each pin shape. The order counts along each edge from west to
 east on the north and south edges and from south to north on the east and west edges. The
 partition's supply straps lie inside the outline and are listed with the edge ``inside``.
+
+100 MHz grade
+-------------
+
+The grade's hand-off is written by the same ``make handoff`` into ``build/handoff/grade_100/``,
+with one folder for the partition and one for the top, each with its own manifest. Its files have
+the product's names and formats. The points below differ from the product's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Grade
+   * - Core clock
+     - 10.0 ns at ``clk``. The register port, scan shift and every budget in nanoseconds are the
+       product's.
+   * - Partition outline
+     - 880 x 206.72 um (72 rows), the same width, pins and pin order as the product's. The
+       partitions' north edges and channels are the product's, and each reaches 13.6 um further
+       south, with its lower left corner at y = 1030.88 um.
+   * - Partition port budgets
+     - ``px_*`` 5.3 ns in and 5.9 ns out, the other ports 60% of 10 ns (6.0 ns) to the top, as
+       ``spc_pixel_budgets.txt`` of the grade lists them.
+   * - Top scan pins on ``clk``
+     - 4.8 ns in the functional mode, 6.0 ns in the test modes.
+   * - Function
+     - The late change's column-inhibit words and ``STATUS.STALL`` are in the RTL from synthesis,
+       and the inhibit flops and the ``STALL`` flop are on the scan chains of their levels.
+   * - Mode SDCs
+     - The functional SDC sets ``core_period`` to 10.0 and the top's ``scan_port_delay`` to 4.8
+       before the product's lines, which the hand-off writes in.
