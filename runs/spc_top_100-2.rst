@@ -32,12 +32,26 @@ channels, flat timing in every mode at ss, tt and ff, the IR split, the four-sta
 RTL and both netlists, scan shift through all 24 chains, armed-idle power, clock branches and
 spares.
 
-SIGN_OFF_LINES
+The whole sign-off run of the top (``t100-full-2``, before the pending rows were written) passed 24
+checks, among them drc, antenna, grid, ir, routing, sdc, constrained, exceptions, slack and clocks.
+It failed on the ``stall_bit`` run in the bench, coverage, mutant and gate-level groups, and on
+three checks that read the partition's own sign-off report or the run table (lvs inside the
+partition, levels and record), because the partition's sign-off had not run with ``--record`` on
+this build::
+
+    FAIL  bench        15 of 16 items passed, 158 s
+    ERROR lvs          11 of 12 items passed, 847 s
+            error inside/spc_pixel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    SIGNOFF FAIL spc_top_100 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, lvs, levels, record
+
+The clean run ``release-7`` signs the partition off first, with ``--record``, and there the top
+ends SIGNOFF OPEN with only the ``stall_bit`` items open.
 
 What failed or was not run
 --------------------------
 
 The locked testbench's ``+test=stalls +then=stall_bit`` fails at 10 ns as in ``spc_top_100-1``, and
 with it the bench, coverage, mutant and gate-level groups of the top, which are listed in
-``signoff/pending``. The partition's sign-off and ``--record`` were not run on this build, so the
-top's ``lvs`` and ``levels`` checks, which read the partition's own report, were not judged here.
+``signoff/pending``. The grade's own checks ran while the partition was being rebuilt in the same
+folder by the floorplan check's make, which gave the same final DEF, so their inputs did not
+change.
