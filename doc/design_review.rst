@@ -106,10 +106,10 @@ rule that no test at the ports can check.
        up to 52 fF away.
      - One buffer per data output within 150 um of its pin, allowed inside the channel
        blockage.
-     - Top sign-off's electrical group, first in ``spc_top-signoff-1``, passes in ``release-6``
-       for every top configuration. SRAM paths rest on the macro's typical-only view
-       with a 10% derate, so their slack is an estimate. No run after ``spc_top-place-1``
-       (+3.32 ns at placement) gives the SRAM read slack on its own.
+     - Top sign-off's electrical group, first in ``spc_top-signoff-1``, passes in ``release-7``
+       for every top configuration. SRAM paths rest on the macro's typical-only view with the
+       factors of row V1, so their slack is an estimate. The read into the capture registers
+       keeps +4.658 ns at ss on a top rebuilt with those factors (``spc_top-sram-derate-1``).
      - closed
    * - R10
      - medium
@@ -332,6 +332,22 @@ rule that no test at the ports can check.
        ``STALL`` logic (21, 25 and 23 of three draws) fails ``stall_bit``
        (``spc_top_metal-bench-1``).
      - open
+   * - V1
+     - high
+     - The mask SRAM's typical-only arcs took a late factor of 1.10 and an early factor of 0.90 with
+       no source, while the kit's own cells are about 2 to 2.7 times slower at ss_100C_1v60 and
+       0.6 to 0.9 times as fast at ff_n40C_1v95. The slow corner took the SRAM at about half its
+       delay, and the hold corner at a slower SRAM than it is.
+     - The factors come from the kit's standard-cell Liberty at the middle of the tables, on the
+       pessimistic side with the 5% of the other cells: late 2.81 and early 0.58 on the SRAM's
+       delays, 2.08 on its setup checks, and its hold check as 0.024 ns more hold uncertainty at
+       its clock pins. The specification gives the method, and the older macro's views are not
+       used.
+     - Every path class through the SRAMs at ss and ff, before and after, on release 1.2's top
+       and on a rebuilt top (``spc_top-sram-derate-1``), and ``release-7``: every configuration
+       that times the SRAMs passes sign-off's slack group. ``make check-sram-derate`` holds the
+       SDC to the generator.
+     - closed
    * - V2
      - low
      - The table lost rows S1 to S5, L1 to L6 and G1 to G3 when the spare cells' row was written
