@@ -12,7 +12,7 @@ GRADE_TOP_RTL = $(GRADE_SRC)/rtl/spc_pkg.sv $(sort $(wildcard $(GRADE_SRC)/rtl/c
 GRADE_PIXEL_SETTINGS := flow/spc_pixel/settings_100.tcl
 GRADE_TOP_SETTINGS := $(wildcard flow/spc_top/settings_100.tcl)
 
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) \
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) GRADE_INSIDE=1 \
   PIXEL_DESIGN=designs/spc_pixel_100.json PIXEL_SDC=constraints/grade_100/spc_pixel_flow.sdc \
   PIXEL_SDCS='$(GRADE_PIXEL_SDCS)' PIXEL_GRADE_SETTINGS=$(GRADE_PIXEL_SETTINGS) \
   TOP_RTL='$(GRADE_TOP_RTL)' TOP_SDC=constraints/grade_100/spc_top_flow.sdc TOP_SDCS='$(GRADE_TOP_SDCS)' \
@@ -61,4 +61,7 @@ grade-handoff: grade-top
 	  HANDOFF_LEVELS='spc_pixel spc_top' HANDOFF_SDC_FOLDER=constraints/grade_100 \
 	  HANDOFF_PIXEL_SIGNOFF=signoff/spc_pixel_100.toml HANDOFF_PIXEL_LIMITS=signoff/spc_pixel_100.limits.toml handoff
 
+# The product's hand-off takes the grade's too, but not the grade's own make, which writes it
+ifndef GRADE_INSIDE
 handoff: grade-handoff
+endif
