@@ -1035,7 +1035,7 @@ change can reach, so the decode is built from spares as well.
      - ``access_start``, ``access_write``, ``status_access``, ``access_write_data[3]``
    * - ``link_stall``
      - ``inv_2``, ``nor2_2`` and ``buf_4``, next to the ``ev_valid`` register
-     - ``u_fifo.ev_valid`` register output, ``ev_ready`` behind its input buffer
+     - ``u_fifo.ev_valid`` register output, ``ev_ready`` inside its buffer tree
    * - ``STALL_next``
      - ``a21o_2``
      - ``STALL``, ``clear`` low active, ``link_stall``
@@ -1051,7 +1051,10 @@ next to the mean place of the ``access_address`` flops, each half's join in the 
 terms, and the link cells next to the ``ev_valid`` register. A ``nor4_1`` is weak, so it drives
 only a short wire into a ``nand4_1`` of its own group, and a ``buf_4`` drives every wire between
 groups. The port nets run to the die's edge, so the change taps ``ev_valid`` at its register and
-``ev_ready`` behind its input buffer, where a new load adds no wire to a port.
+``ev_ready`` inside its buffer tree, where a new load adds no wire to a port. The tap is the net
+of ``ev_ready``'s own polarity, behind the input buffer and any buffers and pairs of inverters,
+that has a load nearest the link cells, because repair may leave a small cell at the pin and
+carry the long wire on an inverter pair behind it.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1078,7 +1081,7 @@ Routing bound
 
 The change makes 19 new nets and changes the pins of 32 others: the 16 address bits,
 ``access_start``, ``access_write``, ``access_write_data[3]``, the old ``read_hold[3]`` input, the
-``ev_valid`` register's output, ``ev_ready`` behind its buffer, the core reset, the always-on leaf
+``ev_valid`` register's output, ``ev_ready`` at its tap, the core reset, the always-on leaf
 and the gated leaf that the flop leaves, the chain net before the flop's old place, the output of
 the flop that it follows, and the tie nets of the groups used (five). Each of these 51 nets is
 routed again. Where a new wire needs a track, the router may move the wires beside it, one on

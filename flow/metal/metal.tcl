@@ -119,8 +119,8 @@ proc new_net {name} {
 }
 
 # Anchor the register side at the access address flops and the link side at the ev_valid register.
-# The port nets run to the die's edge, so the change taps ev_valid at its register and ev_ready behind its
-# input buffer, where a new load adds no long wire to a port.
+# The port nets run to the die's edge, so the change taps ev_valid at its register and ev_ready inside its
+# buffer tree, where a new load adds no long wire to a port.
 set sum_x 0
 set sum_y 0
 for {set index 0} {$index < 16} {incr index} {
@@ -132,6 +132,60 @@ set register_x [expr {$sum_x / 16}]
 set register_y [expr {$sum_y / 16}]
 lassign [$valid_flop getLocation] link_x link_y
 puts "metal: register side at [um [microns $register_x]] [um [microns $register_y]], link side at [um [microns $link_x]] [um [microns $link_y]]"
+
+# Tap ev_ready where its buffer tree already reaches the link side
+# Repair may leave a small cell at the pin and carry the long wire on a pair of
+# inverters behind it. A load hung on the input buffer's own net then drags the
+# whole wire onto that small cell, which left its slew at 2.5 ns on one build.
+# The tap is the net of ev_ready's own polarity, behind buffers and pairs of
+# inverters, that has a load nearest the link side.
+proc load_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+set candidates [list $ready 0]
+set frontier $candidates
+while {[llength $frontier]} {
+  set next {}
+  foreach {net inverted} $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clk|clkdly|dly)?buf|__dlygate} $master]} {
+        set output X
+        set flip 0
+      } elseif {[regexp {__(clk)?inv_} $master]} {
+        set output Y
+        set flip 1
+      } else {
+        continue
+      }
+      set out [[$inst findITerm $output] getNet]
+      if {$out eq "NULL"} continue
+      lappend next $out [expr {$inverted ^ $flip}]
+    }
+  }
+  set candidates [concat $candidates $next]
+  set frontier $next
+}
+set tap_distance ""
+foreach {net inverted} $candidates {
+  if {$inverted} continue
+  set distance [load_distance $net $link_x $link_y]
+  if {$distance eq ""} continue
+  if {$tap_distance eq "" || $distance < $tap_distance} {
+    set ready $net
+    set tap_distance $distance
+  }
+}
+puts "metal: ev_ready is tapped at net [$ready getName], with a load [um [microns $tap_distance]] um from the link side"
 
 global_route -start_incremental
 
