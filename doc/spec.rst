@@ -1028,7 +1028,7 @@ change can reach, so the decode is built from spares as well.
      - 2 ``nor4_1``, ``inv_2`` and a ``nand4_1``, in a second group, and its ``buf_4``
      - ``access_address[7:0]``
    * - ``status_access``
-     - ``nor2_2``
+     - ``nor2_2`` and a ``buf_4``
      - the two halves
    * - ``clear``, and its complement
      - 2 ``nand2_2``, ``nor2_2``, ``inv_2``
@@ -1046,22 +1046,23 @@ change can reach, so the decode is built from spares as well.
      - ``a21o_2``
      - ``STALL``, ``status_access``, the old ``read_hold[3]`` input
 
-That is 19 spares. The stage takes, for each, the nearest unused spare of its kind: the decode
+That is 20 spares. The stage takes, for each, the nearest unused spare of its kind: the decode
 next to the mean place of the ``access_address`` flops, each half's join in the group of its
 terms, and the link cells next to the ``ev_valid`` register. A ``nor4_1`` is weak, so it drives
 only a short wire into a ``nand4_1`` of its own group, and a ``buf_4`` drives every wire between
-groups. The port nets run to the die's edge, so the change taps ``ev_valid`` at its register and
-``ev_ready`` inside its buffer tree, where a new load adds no wire to a port. The tap is the net
-of ``ev_ready``'s own polarity, behind the input buffer and any buffers and pairs of inverters,
-that has a load nearest the link cells, because repair may leave a small cell at the pin and
-carry the long wire on an inverter pair behind it.
+groups, among them ``status_access``, which feeds the clear and the read gate. The port nets run
+to the die's edge, so the change taps ``ev_valid`` at its register and ``ev_ready`` inside its
+buffer tree, where a new load adds no wire to a port. A tapped signal is taken at the net of its
+own polarity, in its tree of buffers and pairs of inverters, that has a load nearest the spare it
+feeds, because repair may leave a small cell at a pin and carry the long wire on a pair of
+inverters behind it. ``ev_ready`` and the core reset are tapped so.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The spare flop's clock pin moves from the gated leaf that the spares wait on to the always-on
 leaf that clocks ``u_register_port.ready_delay[0]``, because ``STALL`` must see every cycle. Its
-reset pin moves from the tie to the core reset net of ``u_control``. On the always-on leaf its
+reset pin moves from the tie to the core reset tree, at the net nearest the flop. On the always-on leaf its
 clock comes up to 0.75 ns after the gated leaf of the flop before it on its chain, which the
 scan input's hold cannot take (flat timing read -0.885 ns at ss with the flop left in its place).
 The flop therefore leaves its place, where the flop before it now drives the one after it, and is
@@ -1079,15 +1080,15 @@ with the flop in its new place, and every ``clk`` chain holds 3,943 flops as in 
 Routing bound
 ~~~~~~~~~~~~~
 
-The change makes 19 new nets and changes the pins of 32 others: the 16 address bits,
+The change makes 20 new nets and changes the pins of 32 others: the 16 address bits,
 ``access_start``, ``access_write``, ``access_write_data[3]``, the old ``read_hold[3]`` input, the
 ``ev_valid`` register's output, ``ev_ready`` at its tap, the core reset, the always-on leaf
 and the gated leaf that the flop leaves, the chain net before the flop's old place, the output of
-the flop that it follows, and the tie nets of the groups used (five). Each of these 51 nets is
+the flop that it follows, and the tie nets of the groups used (five). Each of these 52 nets is
 routed again. Where a new wire needs a track, the router may move the wires beside it, one on
 each side, so the bound allows about two neighbours for each changed net. The bound is 150 nets
-rerouted. It was set for the 50 nets of the change before the flop was stitched, and it is not
-raised to 153 for the one net that the stitch adds.
+rerouted. It was set for the 50 nets of the change before the flop was stitched and the
+``status_access`` buffer was added, and it is not raised for the two nets that they add.
 
 Verification
 ~~~~~~~~~~~~

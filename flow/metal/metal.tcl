@@ -133,12 +133,13 @@ set register_y [expr {$sum_y / 16}]
 lassign [$valid_flop getLocation] link_x link_y
 puts "metal: register side at [um [microns $register_x]] [um [microns $register_y]], link side at [um [microns $link_x]] [um [microns $link_y]]"
 
-# Tap ev_ready where its buffer tree already reaches the link side
-# Repair may leave a small cell at the pin and carry the long wire on a pair of
-# inverters behind it. A load hung on the input buffer's own net then drags the
-# whole wire onto that small cell, which left its slew at 2.5 ns on one build.
-# The tap is the net of ev_ready's own polarity, behind buffers and pairs of
-# inverters, that has a load nearest the link side.
+# Tap a signal where its buffer tree already reaches a place
+# Repair may leave a small cell at a pin and carry the long wire on a pair of
+# inverters behind it. A load hung on that small cell's net then drags the whole
+# wire onto it, which left the slew of ev_ready's input buffer at 2.5 ns on one
+# build. The tap is the net of the signal's own polarity, behind buffers and
+# pairs of inverters, that has a load nearest the place. Returns the net and
+# that load's distance.
 proc load_distance {net x y} {
   set best ""
   foreach iterm [$net getITerms] {
@@ -149,42 +150,64 @@ proc load_distance {net x y} {
   }
   return $best
 }
-set candidates [list $ready 0]
-set frontier $candidates
-while {[llength $frontier]} {
-  set next {}
-  foreach {net inverted} $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {__(clk|clkdly|dly)?buf|__dlygate} $master]} {
-        set output X
-        set flip 0
-      } elseif {[regexp {__(clk)?inv_} $master]} {
-        set output Y
-        set flip 1
-      } else {
-        continue
+proc buffer_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {__(clk|clkdly|dly)?buf|__dlygate} $master]} { return [list X 0] }
+  if {[regexp {__(clk)?inv_} $master]} { return [list Y 1] }
+  return ""
+}
+proc nearest_tap {net x y} {
+  # Climb to the root of the buffer tree, counting inversions
+  set root $net
+  set depth_parity 0
+  while 1 {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set kind [buffer_output [$driver getInst]]
+    if {$kind eq ""} break
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL"} break
+    set root $above
+    set depth_parity [expr {$depth_parity ^ [lindex $kind 1]}]
+  }
+
+  # Walk the tree down and take the net of the same polarity with a load nearest the place
+  set candidates [list $root 0]
+  set frontier $candidates
+  while {[llength $frontier]} {
+    set next {}
+    foreach {source inverted} $frontier {
+      foreach iterm [$source getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set kind [buffer_output [$iterm getInst]]
+        if {$kind eq ""} continue
+        set out [[[$iterm getInst] findITerm [lindex $kind 0]] getNet]
+        if {$out eq "NULL"} continue
+        lappend next $out [expr {$inverted ^ [lindex $kind 1]}]
       }
-      set out [[$inst findITerm $output] getNet]
-      if {$out eq "NULL"} continue
-      lappend next $out [expr {$inverted ^ $flip}]
+    }
+    set candidates [concat $candidates $next]
+    set frontier $next
+  }
+  set tap $net
+  set tap_distance [load_distance $net $x $y]
+  foreach {candidate inverted} $candidates {
+    if {$inverted != $depth_parity || [llength [$candidate getBTerms]]} continue
+    set distance [load_distance $candidate $x $y]
+    if {$distance eq ""} continue
+    if {$tap_distance eq "" || $distance < $tap_distance} {
+      set tap $candidate
+      set tap_distance $distance
     }
   }
-  set candidates [concat $candidates $next]
-  set frontier $next
+  return [list $tap $tap_distance]
 }
-set tap_distance ""
-foreach {net inverted} $candidates {
-  if {$inverted} continue
-  set distance [load_distance $net $link_x $link_y]
-  if {$distance eq ""} continue
-  if {$tap_distance eq "" || $distance < $tap_distance} {
-    set ready $net
-    set tap_distance $distance
-  }
-}
+
+# Tap ev_ready where its buffer tree already reaches the link side
+lassign [nearest_tap $ready $link_x $link_y] ready tap_distance
 puts "metal: ev_ready is tapped at net [$ready getName], with a load [um [microns $tap_distance]] um from the link side"
 
 global_route -start_incremental
@@ -241,10 +264,17 @@ set lower_far [new_net status_access_lower_far]
 set gate [take_spare buf_4 $lower_x $lower_y]
 hook $gate A $lower_low
 hook $gate X $lower_far
+set status_near [new_net status_access_near]
 set gate [take_spare nor2_2 $register_x $register_y]
 hook $gate A $upper_low
 hook $gate B $lower_far
-hook $gate Y $status
+hook $gate Y $status_near
+
+# Drive status with a buffer, since it feeds gates of other groups
+# From the nor2_2 alone it reached 0.95 ns of slew at ss on one build.
+set gate [take_spare buf_4 $register_x $register_y]
+hook $gate A $status_near
+hook $gate X $status
 
 # Clear on a write of STATUS with bit 3 set: clear = !(!(start & write) | !(status & data[3]))
 set start_write_low [new_net start_write_low]
@@ -393,6 +423,9 @@ hook $gate B1 $stall
 hook $gate X $next
 hook $flop D $next
 hook $flop CLK $always_clock
+lassign [$flop getLocation] flop_x flop_y
+lassign [nearest_tap $core_reset $flop_x $flop_y] core_reset tap_distance
+puts "metal: the core reset is tapped at net [$core_reset getName], with a load [um [microns $tap_distance]] um from the flop"
 hook $flop RESET_B $core_reset
 puts "metal: STALL is held in [$flop getName], output net [$held getName]"
 
