@@ -411,3 +411,27 @@ reach the stage that gives the figure.
      - --
      - 0 (router)
      - --
+   * - spc_top_100-2
+     - 100 MHz grade's top with the kit's SRAM factors: whole sign-off run (24 checks passed, the stall_bit run and the partition's record failing), every own check of the grade PASS
+     - +0.032 flat
+     - 0
+     - +0.073 flat
+     - 0
+     - 0
+     - 81,635 partition
+   * - release-7
+     - clean make signoff, product and grade lanes side by side: spc_pixel, spc_top, spc_pixel_eco, spc_top_eco, spc_pixel_100 PASS, spc_top_100 OPEN on the locked bench's stall_bit run, spc_top_metal FAIL (slack, electrical); 18 steps passed, 3 failed
+     - +0.530 partition, +1.329 top, -0.627 metal top, +0.177 grade partition, +0.376 grade top
+     - -2.096 metal top
+     - +0.081 partition, +0.054 top, +0.011 ECO top, +0.071 grade top
+     - 0
+     - 0
+     - 602,225 top, 608,535 grade top
+   * - spc_top_metal-3
+     - metal-only change on release-7's top: ev_ready and the core reset tapped nearest their spares, status_access buffered; structure, crossings, antenna, frozen, electrical, slack, routing and clocks PASS, flat timing, scan, clock branches and equivalence PASS
+     - +1.035 top
+     - 0
+     - +0.011 top
+     - 0
+     - 0
+     - 602,225 top
