@@ -8,7 +8,7 @@ alone, before it was built (rows L1 to L6). Each of these findings was checked a
 views, the cell Liberty and the plan, and the plan was fixed. No requirement was eased.
 
 The later rows come from the work itself: mutants that survive the partition's testbenches (G1 to
-G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M3). A review of release
+G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M4). A review of release
 1.2 gave rows V1 and V2, and changed M1 and M2. The 100 MHz grade's first builds gave rows T1 to
 T5.
 
@@ -332,6 +332,21 @@ rule that no test at the ports can check.
        ``STALL`` logic (21, 25 and 23 of three draws) fails ``stall_bit``
        (``spc_top_metal-bench-1``).
      - open
+   * - M4
+     - medium
+     - Metal-only change. The change taps ``ev_ready`` at its input buffer's net and the core
+       reset at the net of ``u_control.run``. On the top rebuilt with the kit's SRAM factors,
+       repair had left a ``clkbuf_1`` at the ``ev_ready`` pin and carried the wire on inverters
+       behind it, so the new load broke that net's slew (2.47 ns) and the event FIFO's setup
+       (-0.627 ns); the reset leaf went to 0.99 ns of slew and ``status_access`` to 0.95 ns.
+     - A tapped signal is taken at the net of its own polarity, in its tree of buffers and pairs
+       of inverters, that has a load nearest the spare it feeds, and ``status_access`` gets a
+       spare ``buf_4``: 20 spares, 52 nets routed again.
+     - ``release-7`` failed it. ``spc_top_metal-3``, on ``release-7``'s routed top: sign-off's
+       slack, electrical, clocks, frozen, routing, antenna, structure and crossings groups, flat
+       timing, scan shift, clock branches and both equivalence jobs pass. A whole clean run has
+       not taken it yet.
+     - closed
    * - V1
      - high
      - The mask SRAM's typical-only arcs took a late factor of 1.10 and an early factor of 0.90 with
