@@ -169,8 +169,8 @@ What stays open
   register logic, as the gating checkers are, can prove the priority.
 * ``ev_ready`` low with no event on the stream is checked on a quiet array only, because with
   frames running the bench cannot keep ``ev_valid`` low.
-* The lock group reports N/A in this worktree, which has no ``../shared/lock``. A dry run of
-  ``rsync`` against the project's lock folder listed no difference.
+* The lock group reports N/A in this worktree, which has no copy of the locked files beside it.
+  A dry run of ``rsync`` against the locked files listed no difference.
 * The design's own bench alone stays under the 85% bar of all mutants in the default draw
   (83.3%), which fails a release run. Its survivors lie outside the ``STALL`` logic.
 * The gate-level runs were not made here. The long hold adds 0.8 ms of simulated time to the
