@@ -49,5 +49,15 @@ so did the own flat timing, scan shift through all 20 top chains and clock branc
 equivalence jobs. The clocks group passed too. The goals group passed its five items on the
 change (85 nets rerouted against 150, no cell added, removed, moved or resized) and could not
 judge the three that need figures of groups left out of this run (die area, aspect, cycles per
-event). Not run here: drc, lvs, the function groups and a whole run,
-which the next clean ``make signoff`` gives.
+event).
+
+A whole sign-off run of ``spc_top_metal`` then ran on the same layout, with the late change's
+partition sign-off of ``release-7`` beside it. It passed 31 checks, among them drc, lvs, ir,
+bench, coverage (99.4% of lines, 99.2% of branches) and mutants (90% and 95%), with setup
++1.035 ns, hold +0.011 ns and 69 nets rerouted. It failed only ``record``::
+
+    fail cell_area_um2: 6.0223e+05, recorded as 6.164e+05 (within 1.23e+04)
+
+That checkout's run table still held release 1.2's top, and the table committed with
+``release-7`` records the rebuilt top's 602,225 um2. A whole clean ``make signoff`` with the fix
+has not run.

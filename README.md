@@ -55,7 +55,7 @@ hand-off, this README, `runs/`, `tools/README.rst` and the documents.
 | `spc_top` | SIGNOFF PASS, 30 checks | +1.329 / +0.054 | none |
 | `spc_pixel_eco` | SIGNOFF PASS, 29 checks | +0.516 / +0.095 | none (its utilization, an own check, stays listed) |
 | `spc_top_eco` | SIGNOFF PASS, 31 checks | +1.035 / +0.011 | none |
-| `spc_top_metal` | SIGNOFF FAIL, 29 checks passed | -0.627 / +0.011 | slack and electrical on the rebuilt top, mended in the stage since (`spc_top_metal-3`: +1.035 / +0.011 ns, electrical clean) |
+| `spc_top_metal` | SIGNOFF FAIL, 29 checks passed | -0.627 / +0.011 | slack and electrical on the rebuilt top, mended in the stage since (`spc_top_metal-3`: 31 checks passed, +1.035 / +0.011 ns) |
 | `spc_pixel_100` | SIGNOFF PASS, 28 checks | +0.177 / +0.110 | none |
 | `spc_top_100` | SIGNOFF OPEN, 26 checks passed | +0.376 / +0.071 | bench, coverage, mutants and gate-level runs, all on the locked testbench's `stall_bit` run at 10 ns (row T5) |
 
@@ -65,9 +65,10 @@ change's sign-off and flat timing. On the top rebuilt with the new SRAM factors,
 `clkbuf_1` at the `ev_ready` pin, and the change's new load on that net broke its slew and the
 event FIFO's setup. The stage now taps a signal at the net of its buffer tree nearest the spare
 that it feeds, and buffers `status_access`; on `release-7`'s routed top the change then passed
-sign-off's slack, electrical, frozen, routing and antenna groups and its own checks
-(`runs/spc_top_metal-3.rst`). A second clean build of the grade gave the same final DEFs and top
-netlist.
+31 checks of a whole sign-off run, failing only `record` against a run table that still held
+release 1.2's top, and its own checks (`runs/spc_top_metal-3.rst`). A second clean build of the
+grade gave the same final DEFs and top netlist. CI's test command (`.ci/run`) passed its 12 steps
+on a fresh clone of `97f19a3` in 23 minutes.
 
 Margin given away in `release-7`: the top's hold with the late change's partitions fell from
 +0.056 to +0.011 ns at ff, on the array inputs of `u_pixel3`, and the top's clock-pin slew rose
