@@ -344,8 +344,9 @@ rule that no test at the ports can check.
        spare ``buf_4``: 20 spares, 52 nets routed again.
      - ``release-7`` failed it. ``spc_top_metal-3``, on ``release-7``'s routed top: sign-off's
        slack, electrical, clocks, frozen, routing, antenna, structure and crossings groups, flat
-       timing, scan shift, clock branches and both equivalence jobs pass. A whole clean run has
-       not taken it yet.
+       timing, scan shift, clock branches and both equivalence jobs pass, and a whole sign-off
+       run passed 31 checks, failing only its run-table record. A whole clean ``make signoff``
+       has not taken it yet.
      - closed
    * - V1
      - high
