@@ -136,8 +136,9 @@ rule that no test at the ports can check.
      - ``reg_rst_n`` clears core-domain handshake flops asynchronously while the core runs, so a
        register or SRAM write can be cut inside its setup window.
      - Each domain learns of the other's reset through a synchronized ready flag and clears its
-       own handshake flops synchronously. A core access already issued completes, a waiting one
-       is cancelled. SRAM control registers have no reset.
+       own handshake flops synchronously. A request that the core has taken completes whole, a
+       mask word access after the readout that it waits for. One that the core has not taken is
+       cancelled. SRAM control registers have no reset.
      - ``reset_register`` and ``reset_both``: reset asserted in each cycle of a transfer. Both
        pass in ``release-6``.
      - closed

@@ -69,7 +69,8 @@ Top-level ports
      - Event beat (see `Event format`_).
    * - ``ev_valid``
      - out
-     - ``ev_data`` holds a beat.
+     - ``ev_data`` holds a beat. Once high, ``ev_valid`` and ``ev_data`` hold until the beat is
+       taken.
    * - ``ev_ready``
      - in
      - The receiver takes a beat in a cycle in which ``ev_valid`` and ``ev_ready`` are
@@ -101,11 +102,11 @@ Arming
 ~~~~~~
 
 After reset the die is stopped. When you set ``CTRL.RUN``, the block strobes
-``px{p}_recharge`` on every pixel and arms the enabled pixels (``CTRL.PIXEL_EN``)
-``RECHARGE`` cycles later. If ``px{p}_recharge`` is high in pin cycle ``R``, the column
-lines of an armed pixel are judged from pin cycle ``R + RECHARGE - 1`` on. ``RECHARGE`` is
-the value of the register of that name, taken as 4 when it is lower. A disabled pixel is
-never armed.
+``px{p}_recharge`` on every pixel in the third pin cycle after the write that sets ``RUN`` takes
+effect, and arms the enabled pixels (``CTRL.PIXEL_EN``) ``RECHARGE`` cycles later. If
+``px{p}_recharge`` is high in pin cycle ``R``, the column lines of an armed pixel are judged
+from pin cycle ``R + RECHARGE - 1`` on. ``RECHARGE`` is the value of the register of that name,
+taken as 4 when it is lower. A disabled pixel is never armed.
 
 The array must be blind for photons in pin cycles ``R`` to ``R + RECHARGE - 2`` after a
 recharge or abort strobe in pin cycle ``R``, so choose ``RECHARGE`` to cover the array's own
@@ -113,15 +114,22 @@ recharge time.
 
 The block arms the die only when the result path can take a whole frame, that is, when every
 pixel read in the last frame has delivered all its result beats to the top and the event
-builder has room for one more frame description (it holds two). If it cannot arm at the end of the ``RECHARGE``
-count, it waits, counting each waiting cycle in ``DEAD_COUNT``. When the path is free again,
-it strobes ``px{p}_recharge`` on every pixel once more and arms ``RECHARGE`` cycles after
-that strobe. A cell that fired while the die was held disarmed therefore never reaches the
-next event. Back-pressure on the event stream never drops an event.
+builder has room for one more frame description (it queues two behind the event that it is
+writing). If it cannot arm at the end of the ``RECHARGE`` count, it waits, counting each
+waiting cycle in ``DEAD_COUNT``. When the path is free again, it strobes ``px{p}_recharge`` on
+every pixel once more and arms ``RECHARGE`` cycles after that strobe. A cell that fired while
+the die was held disarmed therefore never reaches the next event. Back-pressure on the event
+stream never drops an event.
 
-Clearing ``CTRL.RUN`` while the die is armed disarms it. A trigger that was already on its
-way is still processed as a frame. Clearing ``CTRL.RUN`` during a frame lets that frame
-finish, and the die is then not armed again.
+With ``ev_ready`` high, the result path of an accepted frame is free from pin cycle ``X + 48``.
+With ``RECHARGE`` below 16 the die is therefore held at the end of the count, recharged again in
+``X + 50`` and judged from ``X + 49 + RECHARGE``, so such a frame lasts ``64 + RECHARGE`` cycles
+at ``WINDOW`` 8.
+
+A clear of ``CTRL.RUN`` that takes effect before pin cycle ``t0 + 3``, in which the top sees the
+frame's first trigger, disarms the pixels that have not triggered. A later clear lets the frame
+run as with ``RUN`` set. Clearing ``RUN`` while the die is held stops it with no further recharge
+strobe.
 
 Trigger and coincidence
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +238,8 @@ bins (17 at 8, 25 at 16). Events follow each other without gaps in the stream, a
    * - Bits
      - Field
    * - 63:48
-     - Frame number, the value of ``FRAME_COUNT`` when the frame started (low 16 bits)
+     - Frame number: the frames started before this one, that is ``FRAME_COUNT`` before the
+       frame's own count (0 for the first frame after reset), low 16 bits
    * - 47:44
      - Accepted pixels, bit ``p`` for pixel ``p``
    * - 43:38
@@ -329,8 +338,8 @@ high. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. You then low
 effect in the core by the time ``reg_ack`` rises.
 
 A transfer takes about 6 ``reg_clk`` cycles. It waits, with ``reg_ack`` low, while the core
-or the partitions are in reset, and a mask word access waits while a readout uses the mask
-memory (pin cycles ``X - 1`` to ``X + 32`` of a frame).
+or the partitions are in reset. A mask word access waits during every readout (pin cycles
+``X - 1`` to ``X + 32``), also with ``MASK_EN`` low.
 
 Register map
 ------------
@@ -357,7 +366,7 @@ read zero.
      - 1
      - 0
      - ``MASK_EN``: apply the mask memory. When low, no cell is masked and the mask memory
-       is not read during readout.
+       is not read during readout. Taken at each readout start.
    * -
      -
      - 7:4
@@ -383,7 +392,8 @@ read zero.
      - ``STATUS``
      - 0
      - 0
-     - Read only. The die is armed.
+     - Read only. The die is armed, from the first judged cycle until the top sees the
+       frame's first trigger (``t0 + 3``) or ``RUN`` is cleared, also with ``PIXEL_EN`` zero.
    * -
      -
      - 1
@@ -409,7 +419,8 @@ read zero.
      - ``EVENT_COUNT``
      - 31:0
      - 0
-     - Read only. Frames read out, each of which gives one event.
+     - Read only. Frames read out, each of which gives one event. Counted in pin cycle ``X``
+       of each readout.
    * - 0x000B
      - ``ABORT_COUNT``
      - 31:0
@@ -419,7 +430,9 @@ read zero.
      - ``DEAD_COUNT``
      - 31:0
      - 0
-     - Read only. Cycles in which the die was held disarmed by the result path.
+     - Read only. Cycles in which the die was held disarmed by the result path. A hold adds
+       ``S - R - RECHARGE``, where ``R`` is the recharge strobe before the hold and ``S`` the
+       strobe that ends it.
    * - 0x000D
      - ``TIME``
      - 15:0
@@ -488,7 +501,8 @@ Addresses 0x0120 to 0x01FF are unused.
      -
      - 2
      - 0
-     - Read only. Results are waiting to be sent to the top.
+     - Read only. Results are waiting, from pin cycle ``X + 39``, when the pixel's results are
+       complete, until its last result beat has been sent to the top.
    * - 0x02
      - ``TRIGGERS``
      - 15:0
@@ -582,9 +596,10 @@ which each domain learns of through a synchronizer:
   cleared by it. ``reg_ack`` can still rise in the first 3 ``reg_clk`` cycles after ``rst_n``
   falls, for an access that completed before the reset. No request is taken while the core is
   in reset.
-* ``reg_rst_n`` during a transfer. ``reg_ack`` falls at once. A core access that has not
-  started is cancelled, and one that has started completes whole. The core never acts on a
-  request that it learns of after ``reg_rst_n`` has fallen.
+* ``reg_rst_n`` during a transfer. ``reg_ack`` falls at once. A request that the core has taken
+  completes whole, a mask word access after the readout that it waits for. One that the core has
+  not taken is cancelled. The core never acts on a request that it learns of after
+  ``reg_rst_n`` has fallen.
 * A mask write cut by ``rst_n`` completes if its memory cycle has started, and is dropped
   otherwise. No other word changes.
 
@@ -601,14 +616,17 @@ Requests that meet
    * - Case
      - Outcome
    * - Mask word access during readout
-     - Waits until the readout has finished with the mask memory, then completes.
+     - Waits during every readout (pin cycles ``X - 1`` to ``X + 32``), also with ``MASK_EN``
+       low, then completes.
    * - Mask write to the active set
      - Takes effect from the next readout. A readout never sees a word half written.
    * - ``TEMP_BAND`` written while armed or in a frame
      - The new band is used from the next readout start.
    * - ``CTRL`` written during a frame
-     - ``RUN`` and ``PIXEL_EN`` act at the next arming. Clearing ``RUN`` while armed disarms
-       at once.
+     - ``RUN`` and ``PIXEL_EN`` act at the next arming, and a clear of ``RUN`` acts as given
+       under `Arming`_. A write with ``RUN`` already set sends no recharge strobe. ``RUN`` set again
+       before the recharge count that ends a frame is over arms the die at the end of that
+       count, with no further strobe.
    * - ``COINC`` or ``RECHARGE`` written during a frame
      - Used from its next use (first trigger, recharge strobe).
    * - Partition ``CONFIG`` written while the pixel is armed or triggered

@@ -196,10 +196,10 @@ staging record, which moves in one cycle into the pixel's output record once the
 has sent the previous one. At 32 bins a lane needs about 43 cycles a frame and can wait up to 40
 for its turn in an event, so without the staging copy the lanes would hold the die disarmed.
 The event builder reads the records in timestamp order and writes the event beats into the
-16-entry FIFO. It holds two frame descriptions, because an event of four pixels ends about 124
-cycles after its readout starts. The die is armed again only when every pixel read in the last
-frame has delivered its last result beat and the builder has room for a description, so
-back-pressure holds the die disarmed and never drops an event.
+16-entry FIFO. It queues two frame descriptions behind the event that it is writing, because an
+event of four pixels ends about 124 cycles after its readout starts. The die is armed again
+only when every pixel read in the last frame has delivered its last result beat and the builder
+has room for a description, so back-pressure holds the die disarmed and never drops an event.
 
 Timestamp sorter
 ----------------
