@@ -82,12 +82,12 @@ eco-check-ir-split:
 ECO_CHECK_SRAM_VIEW := $(ECO_CHECK_TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8
 
 eco-check-idle-power:
-	$(call eco_verdict,$@,$(MAKE) --no-print-directory check-idle-power IDLE_POWER_PIXEL_NETLIST=$(ECO_CHECK_NETLIST) \
-	  IDLE_POWER_PIXEL_SPEF=$(ECO_CHECK_FINAL)/spc_pixel_$(IDLE_POWER_CORNER).spef \
+	$(call eco_verdict,$@,$(call idle_power_corners,IDLE_POWER_PIXEL_NETLIST=$(ECO_CHECK_NETLIST) \
+	  IDLE_POWER_PIXEL_SPEF=$(ECO_CHECK_FINAL)/spc_pixel_@corner@.spef \
 	  IDLE_POWER_PIXEL_DEF=$(ECO_CHECK_FINAL)/spc_pixel.def \
 	  IDLE_POWER_MACRO_LEFS='$(ECO_CHECK_SRAM_VIEW).lef $(ECO_CHECK_VIEWS)/spc_pixel.lef' \
-	  IDLE_POWER_MACRO_LIBS='$(ECO_CHECK_SRAM_VIEW).lib $(ECO_CHECK_VIEWS)/spc_pixel_$(IDLE_POWER_CORNER).lib' \
-	  IDLE_POWER_OUT=$(ECO_CHECKS)/idle_power CHECK_SIM='$(CHECK_SIM) +inhibit_columns')
+	  IDLE_POWER_MACRO_LIBS='$(ECO_CHECK_SRAM_VIEW).lib $(ECO_CHECK_VIEWS)/spc_pixel_@corner@.lib' \
+	  CHECK_SIM='$(CHECK_SIM) +inhibit_columns',$(ECO_CHECKS)/idle_power))
 
 # Reset from an unknown state on the patched RTL copy and on the netlists
 eco-check-reset-x:

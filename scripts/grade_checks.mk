@@ -84,16 +84,16 @@ $(GRADE_IDLE_BENCH): tests/idle_power/spc_idle_tb.sv
 
 # Compare armed idle, with inhibit words loaded, against the workload, both at 10 ns
 grade-check-idle-power: $(GRADE_IDLE_BENCH)
-	$(call grade_verdict,$@,$(MAKE) --no-print-directory check-idle-power IDLE_POWER_PIXEL_NETLIST=$(GRADE_CHECK_PIXEL_NETLIST) \
-	  IDLE_POWER_PIXEL_SPEF=$(GRADE_CHECK_PIXEL)/final/spc_pixel_$(IDLE_POWER_CORNER).spef \
+	$(call grade_verdict,$@,$(call idle_power_corners,IDLE_POWER_PIXEL_NETLIST=$(GRADE_CHECK_PIXEL_NETLIST) \
+	  IDLE_POWER_PIXEL_SPEF=$(GRADE_CHECK_PIXEL)/final/spc_pixel_@corner@.spef \
 	  IDLE_POWER_PIXEL_DEF=$(GRADE_CHECK_PIXEL)/final/spc_pixel.def \
-	  IDLE_POWER_TOP_NETLIST=$(GRADE_CHECK_TOP_NETLIST) IDLE_POWER_TOP_SPEF=$(GRADE_CHECK_TOP)/final/spc_top_$(IDLE_POWER_CORNER).spef \
+	  IDLE_POWER_TOP_NETLIST=$(GRADE_CHECK_TOP_NETLIST) IDLE_POWER_TOP_SPEF=$(GRADE_CHECK_TOP)/final/spc_top_@corner@.spef \
 	  IDLE_POWER_TOP_DEF=$(GRADE_CHECK_TOP)/final/spc_top.def \
 	  IDLE_POWER_MACRO_LEFS='$(GRADE_CHECK_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(GRADE_CHECK_PIXEL)/views/spc_pixel.lef' \
-	  IDLE_POWER_MACRO_LIBS='$(GRADE_CHECK_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib $(GRADE_CHECK_PIXEL)/views/spc_pixel_$(IDLE_POWER_CORNER).lib' \
+	  IDLE_POWER_MACRO_LIBS='$(GRADE_CHECK_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib $(GRADE_CHECK_PIXEL)/views/spc_pixel_@corner@.lib' \
 	  IDLE_POWER_PIXEL_SDC=constraints/grade_100/spc_pixel_func.sdc IDLE_POWER_TOP_SDC=constraints/grade_100/spc_top_func.sdc \
-	  IDLE_POWER_PERIOD_NS=10.0 IDLE_POWER_BENCH=$(GRADE_IDLE_BENCH) IDLE_POWER_OUT=$(GRADE_CHECKS)/idle_power \
-	  CHECK_SIM='$(CHECK_SIM) +inhibit_columns +period_ns=10')
+	  IDLE_POWER_PERIOD_NS=10.0 IDLE_POWER_BENCH=$(GRADE_IDLE_BENCH) \
+	  CHECK_SIM='$(CHECK_SIM) +inhibit_columns +period_ns=10',$(GRADE_CHECKS)/idle_power))
 
 # Clock branches of the grade's top around its partitions
 grade-check-clock-branches:

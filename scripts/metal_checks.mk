@@ -56,14 +56,14 @@ metal-check-ir-split:
 
 # Compare armed idle, with inhibit words loaded, against the workload
 metal-check-idle-power:
-	$(call metal_verdict,$@,$(MAKE) --no-print-directory check-idle-power IDLE_POWER_PIXEL_NETLIST=$(METAL_CHECK_PIXEL_NETLIST) \
-	  IDLE_POWER_PIXEL_SPEF=$(METAL_CHECK_PIXEL)/spc_pixel_$(IDLE_POWER_CORNER).spef \
+	$(call metal_verdict,$@,$(call idle_power_corners,IDLE_POWER_PIXEL_NETLIST=$(METAL_CHECK_PIXEL_NETLIST) \
+	  IDLE_POWER_PIXEL_SPEF=$(METAL_CHECK_PIXEL)/spc_pixel_@corner@.spef \
 	  IDLE_POWER_PIXEL_DEF=$(METAL_CHECK_PIXEL)/spc_pixel.def \
-	  IDLE_POWER_TOP_NETLIST=$(METAL_CHECK_TOP)/spc_top.v IDLE_POWER_TOP_SPEF=$(METAL_CHECK_TOP)/spc_top_$(IDLE_POWER_CORNER).spef \
+	  IDLE_POWER_TOP_NETLIST=$(METAL_CHECK_TOP)/spc_top.v IDLE_POWER_TOP_SPEF=$(METAL_CHECK_TOP)/spc_top_@corner@.spef \
 	  IDLE_POWER_TOP_DEF=$(METAL_CHECK_TOP)/spc_top.def \
 	  IDLE_POWER_MACRO_LEFS='$(ECO_CHECK_SRAM_VIEW).lef $(METAL_CHECK_PIXEL_VIEWS)/spc_pixel.lef' \
-	  IDLE_POWER_MACRO_LIBS='$(ECO_CHECK_SRAM_VIEW).lib $(METAL_CHECK_PIXEL_VIEWS)/spc_pixel_$(IDLE_POWER_CORNER).lib' \
-	  IDLE_POWER_OUT=$(METAL_CHECKS)/idle_power CHECK_SIM='$(CHECK_SIM) +inhibit_columns')
+	  IDLE_POWER_MACRO_LIBS='$(ECO_CHECK_SRAM_VIEW).lib $(METAL_CHECK_PIXEL_VIEWS)/spc_pixel_@corner@.lib' \
+	  CHECK_SIM='$(CHECK_SIM) +inhibit_columns',$(METAL_CHECKS)/idle_power))
 
 # Reset from an unknown state on the patched RTL copy and on the changed netlist
 metal-check-reset-x:
