@@ -733,9 +733,10 @@ Late change
 
 Masked hot cells still raise their column-OR lines, so they start frames that the mask memory
 later empties. The late change adds a 64-bit column-inhibit register to each partition that
-removes chosen columns from the trigger and from validation. It is an ECO on the frozen,
-routed partition. The outline, the pins and their order, the scan ports and the top are
-kept.
+removes chosen columns from the trigger and from validation. It also takes every word that
+a frame's validation reads at the frame's trigger sample (see `Words of a frame`_). It is an
+ECO on the frozen, routed partition. The outline, the pins and their order, the scan ports and
+the top are kept.
 
 Registers
 ~~~~~~~~~
@@ -776,7 +777,9 @@ this vector replaces ``col_sample`` at both of its readers in ``trigger_tree``:
 
 * the trigger, which becomes ``armed & ~inhibit_block & |enabled_columns`` (``inhibit_block``
   is described under `Trigger block`_)
-* the sticky hit register, and through it the group, quadrant and pixel levels
+* the sticky hit register in the trigger sample, and through it the group, quadrant and pixel
+  levels. The later samples of the window are gated with the frame's copy of the words
+  (``col_sample & ~frame_inhibit``).
 
 An inhibited column therefore never triggers the pixel and is never lit in a window. With
 ``T_GROUP`` = 4, a group that contains an inhibited column can never pass.
@@ -859,19 +862,35 @@ Inhibited columns in the same or later samples of the window are not lit. While 
 triggered, disarmed or held disarmed, inhibited columns do nothing, because no abort is sent
 from those states and every arming already follows a recharge.
 
+Words of a frame
+~~~~~~~~~~~~~~~~
+
+One validation decision reads the inhibit words over the whole window and ``T_GROUP``,
+``T_QUAD`` and ``T_PIXEL`` in the three level cycles after it, while a write changes a word at
+one edge. So that a write inside a frame gives the outcome of the old word or of the new one,
+and never a mix, ``trigger_tree`` loads a copy of both inhibit words and of the three
+thresholds in the trigger sample, as it already loads ``WINDOW`` into its window count. The
+later samples of the window and the three levels read only the copies. The 70 copy flops sit
+on the validation branch beside ``hit``, which is clocked in the trigger sample and for as long
+as the window and its levels last, so they draw no clock power in armed idle. The frozen
+partition reads the three thresholds live, so there a ``CONFIG`` write within ``WINDOW + 3``
+cycles after the trigger can mix two words.
+
 Writes while armed or in a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write changes all 32 bits of its word at one clock edge, the one that ends the cycle in which
 ``cfg_sel`` is high at the partition. The inhibit words take ``cfg_wdata`` straight from the
-pins, which the top holds for the whole access, so they need no copy of the write data. In terms of the register port:
-samples of pin cycles that end before ``reg_req`` rises use the old word, samples of pin
-cycles that start after ``reg_ack`` rises use the new word, and in between the order is free
-but the word switches exactly once. Changing all 64 bits takes two writes, so samples between
-them use the new half and the old half. To move an inhibit from one half to the other without
-a gap, write the union of the old and new bits first and the new value second. A frame in progress keeps the columns that were lit
-before the switch. The trigger, the TDC and the readout of that frame are not affected, and a
-running block is neither started nor ended by a write.
+pins, which the top holds for the whole access, so they need no copy of the write data. In
+terms of the register port, samples of pin cycles that end before ``reg_req`` rises use the old
+word, samples of pin cycles that start after ``reg_ack`` rises use the new word, and in between
+the order is free but the word switches exactly once. A frame uses the words of its trigger
+sample to its end. A sample before the trigger decides alone whether it triggers, aborts or
+does nothing, with the words of that sample. Changing all 64 bits takes two writes, so a
+trigger sample between them uses the new half and the old half. To move an inhibit from one
+half to the other without a gap, write the union of the old and new bits first and the new
+value second. The TDC and the readout of a frame are not affected, and a running block is
+neither started nor ended by a write.
 
 Clocks and idle power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -899,29 +918,29 @@ first new flop, and the last new flop drives the chain's ``scan_out`` buffer.
      - After
    * - 0
      - 393
-     - 18
-     - 411
+     - 35
+     - 428
    * - 1
      - 394
-     - 17
-     - 411
+     - 35
+     - 429
    * - 2
      - 394
-     - 17
-     - 411
+     - 35
+     - 429
    * - 3
      - 394
-     - 17
-     - 411
+     - 34
+     - 428
 
-The total is 1,644 flops, up from 1,575 (the 1,564 registers of the RTL and 11 spare flops).
+The total is 1,714 flops, up from 1,575 (the 1,564 registers of the RTL and 11 spare flops).
 
 ECO cells and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL change is made as a patch on a copy of the frozen RTL. It touches ``pixel_config``
 (the two words, loaded from the ``cfg_wdata`` pins, and the read-back), ``trigger_tree``
-(gating, abort condition, block count), ``pixel_control`` (one more term in ``abort_next``)
+(gating, abort condition, block count, the frame's copies), ``pixel_control`` (one more term in ``abort_next``)
 and the wiring in ``spc_pixel``. The copy is synthesized with the frozen settings, and the new
 cells and the changed cones are copied into the routed database with every unchanged cell
 locked. The ``trigger`` net and the ``hit`` and ``px_abort`` inputs keep their sinks and get new
@@ -955,13 +974,31 @@ drivers. The estimate below uses the cell sizes of ``sky130_fd_sc_hd``.
      - 17
      - 220
      - ``px_abort`` and ``triggered``, about (736, 79) um
+   * - Frame copies of the inhibit words and the three thresholds, 70 scan flops and 70 hold
+       multiplexers
+     - 140
+     - 2,450
+     - ``hit`` and the group level, x = 40 to 720 um, y = 140 to 188 um
+   * - The copies' clock branch (copies of the validation gate, its root buffer and two inner
+       buffers, 8 leaf buffers) and 4 scan-enable buffers
+     - 16
+     - 200
+     - same
+   * - Repeaters on the 64 inhibit bits, which run 300 to 700 um from the configuration region
+       to the copies, one each
+     - 64
+     - 320
+     - between the two regions
    * - Total
-     - about 323
-     - about 4,170
+     - about 543
+     - about 7,140
      -
 
 The configuration region holds 11,700 um2 of filler at 38% logic, and the column region
-15,600 um2 at 49%, so both take their share at about 58% and 51% locally. The configuration
+15,600 um2 at 49%, so both take their share at about 58% and 53% locally. The copies are placed
+by their loads, beside the ``hit`` bits that read them, and each hold multiplexer at its copy.
+The copies of the inhibit words then need one long wire a bit, the same as the gating, where
+copies beside the words would need a second one to ``hit`` and crowd the configuration region. The configuration
 branch, which also clocks the 11 spare flops, feeds its 10 leaves from a root buffer behind its
 gate. New leaves on that root would load it and make every register of the branch later (8 of them
 delayed it by 0.25 ns at ss, and a boundary register of the changed top lay 0.336 ns from the
@@ -970,10 +1007,17 @@ boundary's mean). The 64 new flops therefore get a branch of the same shape: a c
 buffers of 8 flops each. Where a rebuilt tree feeds the leaves straight from the gate, the new
 flops hang on a copy of the gate, placed among them, through leaf buffers (``clkbuf_16``, 16 flops
 each). Either way the port registers stay within the boundary arrival check.
-The ``block_count`` flops hang on the always-on leaves that serve ``u_control``.
+The validation branch has a level of inner buffers between its root buffer and its leaves, so the
+70 copies get copies of the gate, the root buffer and two inner buffers, with four new leaves on
+each inner copy, as many as a frozen inner buffer carries. Their clocks then arrive with the
+branch's (the farthest copy lies 0.215 ns from the partition's mean at ss). Leaves of the copies
+straight on the root copy clocked them 0.44 ns early, and new leaves on one frozen inner net made
+the registers below it 0.34 ns late. The ``block_count`` flops hang on the nearest always-on
+leaves that stay within the branch's largest leaf, so that no leaf's clock slew grows past the
+others'.
 
 The cells do not fit the utilization target. The routed partition, spares included, is at 50.7% of
-its 158,523 um2 of rows, and the added cells bring it to about 53.3% (54.05% measured in ``release-6``, with the
+its 158,523 um2 of rows, and the added cells bring it to about 55.2% (56.0% measured, with the
 repair buffers), above the 50% target and its tolerance of one point. The outline is kept, as the
 change requires, so this stands as a miss of the ECO and is not relaxed.
 
@@ -986,8 +1030,8 @@ What is not changed
   partition's views do change (``cfg_wdata[31:10]`` get loads and timing arcs, the new cells
   add antenna area), so the top is signed off again with the ECO's partition views and flat
   timing over the four placements is run again with the ECO's partition.
-* The readout, the count, the validation thresholds, the abort path through the top and both
-  fixed latencies.
+* The readout, the count, the values and meaning of the validation thresholds, the abort path
+  through the top and both fixed latencies.
 
 Metal-only change
 -----------------

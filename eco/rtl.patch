@@ -168,7 +168,7 @@ index d6c561d..6945e89 100644
      .sts_trigger      (sts_trigger),
      .validate_busy    (validate_busy),
 diff --git a/rtl/pixel/trigger_tree.sv b/rtl/pixel/trigger_tree.sv
-index 9165daf..5c03847 100644
+index 9165daf..01f3c01 100644
 --- a/rtl/pixel/trigger_tree.sv
 +++ b/rtl/pixel/trigger_tree.sv
 @@ -8,7 +8,9 @@ module trigger_tree (
@@ -189,7 +189,7 @@ index 9165daf..5c03847 100644
    output logic        window_open,
    output logic        validate_busy,
    output logic        sts_trigger,
-@@ -24,6 +27,11 @@ module trigger_tree (
+@@ -24,8 +27,17 @@ module trigger_tree (
    output logic        sts_pass
  );
  
@@ -200,8 +200,14 @@ index 9165daf..5c03847 100644
 +  logic        inhibit_block;
    logic [3:0]  window_remaining;
    logic        window_last;
++  logic [63:0] frame_inhibit;
++  logic [1:0]  frame_group_threshold;
++  logic [1:0]  frame_quad_threshold;
++  logic [1:0]  frame_pixel_threshold;
    logic [63:0] hit;
-@@ -37,9 +45,30 @@ module trigger_tree (
+   logic        hit_closed;
+   logic [15:0] group_pass;
+@@ -37,9 +49,30 @@ module trigger_tree (
    logic [2:0]  quad_count;
    logic        pixel_next;
  
@@ -234,7 +240,21 @@ index 9165daf..5c03847 100644
  
    // Window of WINDOW samples starting with the trigger sample
    assign window_open = window_remaining != 4'd0;
-@@ -65,9 +94,9 @@ module trigger_tree (
+@@ -62,32 +95,43 @@ module trigger_tree (
+     end
+   end
+ 
++  // Keep the inhibit words and thresholds of the trigger sample for the whole frame.
++  // A CONFIG or inhibit write inside the window would otherwise split one decision between two words.
++  always_ff @(posedge clk_validate) begin
++    if (trigger) begin
++      frame_inhibit <= column_inhibit;
++      frame_group_threshold <= group_threshold;
++      frame_quad_threshold <= quad_threshold;
++      frame_pixel_threshold <= pixel_threshold;
++    end
++  end
++
    // Collect lit columns over the window
    always_ff @(posedge clk_validate) begin
      if (trigger) begin
@@ -242,7 +262,30 @@ index 9165daf..5c03847 100644
 +      hit <= enabled_columns;
      end else begin
 -      hit <= hit | col_sample;
-+      hit <= hit | enabled_columns;
++      hit <= hit | (col_sample & ~frame_inhibit);
      end
    end
  
+   // Count lit columns per group against T_GROUP
+   always_comb begin
+     for (int g = 0; g < 16; g++) begin
+-      group_next[g] = ones4(hit[4*g +: 4]) > {1'b0, group_threshold};
++      group_next[g] = ones4(hit[4*g +: 4]) > {1'b0, frame_group_threshold};
+     end
+   end
+ 
+   // Count passing groups per quadrant against T_QUAD
+   always_comb begin
+     for (int q = 0; q < 4; q++) begin
+-      quad_next[q] = ones4(group_pass[4*q +: 4]) > {1'b0, quad_threshold};
++      quad_next[q] = ones4(group_pass[4*q +: 4]) > {1'b0, frame_quad_threshold};
+     end
+   end
+ 
+   // Count passing quadrants against T_PIXEL
+   assign quad_count = ones4(quad_pass);
+-  assign pixel_next = quad_count > {1'b0, pixel_threshold};
++  assign pixel_next = quad_count > {1'b0, frame_pixel_threshold};
+ 
+   // Level registers, read when their stage is valid
+   always_ff @(posedge clk_validate) begin

@@ -94,32 +94,38 @@ except = [
   # Frozen gates whose outputs the ECO gave to new drivers, and the cones behind them that then drive nothing,
   # as the ECO's removal report (reports/eco_removed.txt) lists them. Repair buffers get new numbers when the
   # frozen partition is laid out again, so compare this list with that report after such a rebuild.
-  "_03391_", "_03402_", "_03404_", "_03405_", "_03419_", "_03422_", "_03423_", "_03424_",
-  "_03425_", "_03426_", "_03428_", "_03429_", "_03430_", "_03431_", "_03433_", "_03434_",
-  "_03436_", "_03437_", "_03439_", "_03440_", "_03443_", "_03444_", "_03445_", "_03446_",
-  "_03447_", "_03448_", "_03449_", "_03450_", "_03451_", "_03452_", "_03453_", "_03454_",
-  "_03455_", "_03456_", "_03457_", "_03458_", "_03459_", "_03460_", "_03462_", "_03463_",
-  "_03464_", "_03465_", "_03466_", "_03468_", "_03469_", "_03470_", "_03471_", "_03472_",
-  "_03473_", "_03474_", "_03475_", "_03476_", "_03477_", "_03478_", "_03479_", "_03480_",
-  "_03481_", "_03482_", "_03483_", "_03484_", "_03485_", "_03486_", "_03487_", "_03488_",
-  "_03489_", "_03490_", "_03491_", "_03582_", "_06083_", "_06084_", "_06085_", "_06086_",
-  "_06087_", "_06089_", "_06090_", "_06091_", "_06092_", "_06093_", "_06094_", "_06095_",
-  "_06096_", "_06097_", "_06098_", "_06099_", "_06100_", "_06101_", "_06102_", "_06103_",
-  "_06104_", "_06105_", "_06106_", "_06107_", "_06108_", "_06109_", "_06110_", "_06111_",
-  "_06112_", "_06113_", "_06114_", "_06115_", "_06116_", "_06117_", "_06118_", "_06119_",
-  "_06120_", "_06121_", "_06122_", "_06123_", "_06124_", "_06125_", "_06126_", "_06127_",
-  "_06128_", "_06129_", "_06130_", "_06131_", "_06132_", "_06133_", "_06134_", "_06135_",
-  "_06136_", "_06137_", "_06138_", "_06139_", "_06140_", "_06141_", "_06142_", "_06143_",
-  "_06144_", "_06145_", "_06146_", "_06147_", "rebuffer651", "rebuffer827",
+  "_03404_", "_03405_", "_03418_", "_03419_", "_03422_", "_03423_", "_03424_", "_03425_",
+  "_03426_", "_03428_", "_03429_", "_03430_", "_03431_", "_03432_", "_03433_", "_03434_",
+  "_03436_", "_03437_", "_03439_", "_03443_", "_03444_", "_03445_", "_03446_", "_03447_",
+  "_03448_", "_03449_", "_03450_", "_03451_", "_03452_", "_03453_", "_03454_", "_03455_",
+  "_03456_", "_03457_", "_03458_", "_03459_", "_03460_", "_03462_", "_03463_", "_03464_",
+  "_03465_", "_03466_", "_03468_", "_03469_", "_03470_", "_03471_", "_03472_", "_03473_",
+  "_03474_", "_03475_", "_03476_", "_03477_", "_03478_", "_03479_", "_03480_", "_03481_",
+  "_03482_", "_03483_", "_03484_", "_03485_", "_03486_", "_03487_", "_03488_", "_03489_",
+  "_03490_", "_03491_", "_03582_", "_05996_", "_05997_", "_05998_", "_05999_", "_06001_",
+  "_06002_", "_06004_", "_06005_", "_06007_", "_06008_", "_06010_", "_06011_", "_06013_",
+  "_06014_", "_06016_", "_06017_", "_06019_", "_06020_", "_06022_", "_06023_", "_06025_",
+  "_06026_", "_06028_", "_06029_", "_06031_", "_06032_", "_06034_", "_06035_", "_06037_",
+  "_06038_", "_06040_", "_06041_", "_06043_", "_06044_", "_06070_", "_06071_", "_06072_",
+  "_06073_", "_06075_", "_06076_", "_06078_", "_06079_", "_06081_", "_06082_", "_06083_",
+  "_06084_", "_06085_", "_06086_", "_06087_", "_06089_", "_06090_", "_06091_", "_06092_",
+  "_06093_", "_06094_", "_06095_", "_06096_", "_06097_", "_06098_", "_06099_", "_06100_",
+  "_06101_", "_06102_", "_06103_", "_06104_", "_06105_", "_06106_", "_06107_", "_06108_",
+  "_06109_", "_06110_", "_06111_", "_06112_", "_06113_", "_06114_", "_06115_", "_06116_",
+  "_06117_", "_06118_", "_06119_", "_06120_", "_06121_", "_06122_", "_06123_", "_06124_",
+  "_06125_", "_06126_", "_06127_", "_06128_", "_06129_", "_06130_", "_06131_", "_06132_",
+  "_06133_", "_06134_", "_06135_", "_06136_", "_06137_", "_06138_", "_06139_", "_06140_",
+  "_06141_", "_06142_", "_06143_", "_06144_", "_06145_", "_06146_", "_06147_", "_06159_",
+  "_06160_", "_06161_", "_06162_", "_06163_", "rebuffer620", "rebuffer621", "rebuffer651", "rebuffer827",
 ]
 reason = "the ECO removes the frozen cones that its new drivers replace, with their antenna diodes; no other frozen cell is moved or removed"
 
-# Cells and routes of the ECO. The specification estimates 323 cells for the change. The bound is twice
+# Cells and routes of the ECO. The specification estimates 543 cells for the change. The bound is twice
 # that, for the synthesized cones and the buffers that repair adds on the new wires, and each new cell
 # may touch about five nets.
 [[goal]]
 figure = "cells_added"
-max = 646
+max = 1086
 
 [[goal]]
 figure = "cells_moved"
@@ -131,7 +137,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1615
+max = 2715
 
 # The clock gating rules, bound into the design. The main bench may not reach inside the design, so the
 # rules run in a copy of its runs, which mutants and coverage take.

@@ -17,7 +17,7 @@ BUFFER = re.compile(r"^(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s
 DELAY = re.compile(r"^(dlygate|dlymetal|clkdlybuf)")
 
 # Chain lengths added to the four chains, from the specification's scan table
-CHAIN_ADDED = [18, 17, 17, 17]
+CHAIN_ADDED = [35, 35, 35, 34]
 
 # Flops on one new leaf of the clock tree, and the fewest new flops on a branch that get leaves of their own
 LEAF_FLOPS = 9
@@ -536,18 +536,59 @@ def main():
             return [pin_places[root]] if root in pin_places else []
         return []
 
-    # A new register follows its inputs alone, so that port paths stay short and its output wires take the distance
+    # Find the new registers that a port feeds through new logic
+    new_driver = {ref: cell for cell in new_cells for pin, ref in connections[cell] if pin in OUTPUT_PINS and ref[0] == "new"}
+    port_outputs = set(port_buffers.values())
+
+    def reads_port(ref):
+        if ref[0] == "new" and ref in port_outputs:
+            return True
+        if ref[0] == "db":
+            return frozen.root(ref[1])[0] in frozen.inputs
+        if ref[0] == "candidates":
+            return any(frozen.root(net)[0] in frozen.inputs for net in ref[1])
+        return False
+
+    def port_fed(register):
+        seen, front = set(), [ref for pin, ref in connections[register] if pin not in OUTPUT_PINS and pin != "CLK"]
+        for _ in range(4):
+            following = []
+            for ref in front:
+                key = (ref[0], tuple(ref[1])) if isinstance(ref[1], list) else ref
+                if key in seen:
+                    continue
+                seen.add(key)
+                if reads_port(ref):
+                    return True
+                cell = new_driver.get(ref) if ref[0] == "new" else None
+                if cell is not None and cell not in new_registers:
+                    following += [r for pin, r in connections[cell] if pin not in OUTPUT_PINS]
+            front = following
+        return False
+
+    # Count the new registers on each clock, since too few for leaves of their own join the nearest frozen leaf
+    clock_count = collections.Counter(patched.value(patched.inputs_of(name)["CLK"]) for name in new_registers)
+    input_registers = {name for name in new_registers
+                       if port_fed(name) or clock_count[patched.value(patched.inputs_of(name)["CLK"])] < LEAF_MINIMUM}
+    print(f"plan: {len(input_registers)} new registers placed by their inputs, "
+          f"{len(new_registers) - len(input_registers)} by their inputs and loads", flush=True)
+
+    # A new register that a port feeds follows its inputs alone, so that port paths stay short and its output
+    # wires take the distance, and so does one that joins a frozen leaf, so that it stays beside the logic
+    # that it samples. The others follow their loads too, so that a copy kept for later cycles sits beside
+    # the logic that reads it.
     def pulls(cell):
-        return [(pin, ref) for pin, ref in connections[cell] if not (cell in new_registers and pin in OUTPUT_PINS)]
+        return [(pin, ref) for pin, ref in connections[cell] if not (cell in input_registers and pin in OUTPUT_PINS)]
 
     fixed = {cell: [p for _, r in pulls(cell) for p in net_points(r)] for cell in new_cells}
 
-    # A new flop is also drawn to the leaves of its clock branch, so that its clock wires stay short
+    # A new flop placed by its inputs is also drawn to the leaves of its clock branch, so that its clock wires stay
+    # short. One placed by its loads gets leaves of its own among its neighbours.
     leaves = collections.defaultdict(list)
     for net in frozen_nets:
         if any(frozen.kind(sink) == "sequential" and pin == "CLK" for sink, pin in frozen.sinks.get(net, [])):
             leaves[frozen.value(net)].append(net)
-    for name in new_registers:
+    for name in input_registers:
         points = [places[frozen.driver[net][0]] for net in leaves.get(clock_of[name], []) if frozen.driver[net][0] in places]
         if points:
             fixed[name] += [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))] * BRANCH_PULL
@@ -566,9 +607,27 @@ def main():
     # output wire takes the distance once and the gate stays beside the frozen logic that it joins
     register_outputs = {new_nets[(name, pin)][1] for name in new_registers for pin in OUTPUT_PINS
                         if (name, pin) in new_nets and new_nets[(name, pin)][0] == "new"}
+    # A gate whose output feeds alone a new register placed by its loads, such as a hold multiplexer, is placed
+    # at that register, so that it does not drive a long wire from halfway between its sources
+    sinks_of = collections.defaultdict(list)
+    for cell in new_cells:
+        for pin, ref in connections[cell]:
+            if pin not in OUTPUT_PINS and ref[0] == "new":
+                sinks_of[ref[1]].append(cell)
+    feeds = {}
+    for cell in new_cells:
+        if cell in new_registers:
+            continue
+        outputs = [ref[1] for pin, ref in connections[cell] if pin in OUTPUT_PINS and ref[0] == "new"]
+        loads = [sink for net in outputs for sink in sinks_of[net]]
+        if len(loads) == 1 and loads[0] in new_registers and loads[0] not in input_registers:
+            feeds[cell] = loads[0]
     for _ in range(40):
         for cell in new_cells:
             if cell.startswith("eco_input_"):
+                continue
+            if cell in feeds:
+                location[cell] = location[feeds[cell]]
                 continue
             points = list(fixed[cell])
             for _, ref in pulls(cell):
@@ -597,9 +656,16 @@ def main():
     for clock, flops in sorted(by_clock.items()):
         if not leaves.get(clock):
             sys.exit(f"plan: no clock leaf in the layout for {flops[0]}")
+        # A few flops join the nearest frozen leaf that stays within the branch's largest leaf, so that no leaf's
+        # clock slew grows past the others'
         if len(flops) < LEAF_MINIMUM:
+            most = max(len(frozen.sinks.get(net, [])) for net in leaves[clock])
+            added = collections.Counter()
             for flop in flops:
-                connect(flop, "CLK", ("db", nearest_driver(leaves[clock], location[flop])))
+                room = [net for net in leaves[clock] if len(frozen.sinks.get(net, [])) + added[net] < most]
+                leaf = nearest_driver(room or leaves[clock], location[flop])
+                added[leaf] += 1
+                connect(flop, "CLK", ("db", leaf))
             continue
         flops = sorted(flops, key=lambda flop: location[flop])
 
@@ -627,12 +693,27 @@ def main():
         # at ss and put a boundary register 0.336 ns from the boundary's mean clock arrival. A root copy on the frozen
         # gate loaded the gate's weak output with its wire, which delayed the frozen branch as much.
         root = None
+        inner = []
         if not gate and len(feeds) == 1:
             feed = next(iter(feeds))
             if feed in frozen.driver and frozen.kind(frozen.driver[feed][0]) == "buffer" and frozen.driver[feed][0] in places:
                 root = frozen.driver[feed][0]
                 feed_gate = frozen.driver.get(frozen.inputs_of(root)["A"], ("",))[0]
                 if not (feed_gate in places and re.match(r"s?dlclkp", base(frozen.cells[feed_gate][0]))):
+                    root = None
+        # Where a level of inner buffers lies between the root buffer and the leaves, the copy gets that level too,
+        # with as many leaves on each inner copy as the frozen inner buffers carry, so that its registers see the
+        # frozen branch's depth and arrival. Leaves of the copy straight on the root copy clocked them 0.44 ns
+        # before the partition's mean at ss, and new leaves on one frozen inner net made its registers 0.34 ns late.
+        if not gate and len(feeds) > 1:
+            drivers = {frozen.driver[feed][0] for feed in feeds if feed in frozen.driver}
+            tops = {frozen.inputs_of(driver).get("A") for driver in drivers if frozen.kind(driver) == "buffer"}
+            if len(drivers) == len(feeds) and len(tops) == 1 and next(iter(tops)) in frozen.driver:
+                root = frozen.driver[next(iter(tops))][0]
+                feed_gate = frozen.driver.get(frozen.inputs_of(root).get("A"), ("",))[0] if frozen.kind(root) == "buffer" else ""
+                if root in places and feed_gate in places and re.match(r"s?dlclkp", base(frozen.cells[feed_gate][0])):
+                    inner = sorted(drivers, key=lambda driver: places[driver])
+                else:
                     root = None
         if root:
             copy = f"eco_clock_gate_{len(gate_copies)}"
@@ -650,6 +731,20 @@ def main():
             connect(copy, "X", root_copies[root])
         size = GATE_LEAF_FLOPS if gate else LEAF_FLOPS
         groups = (len(flops) + size - 1) // size
+        inner_nets = []
+        if inner:
+            per_inner = max(1, round(len(leaves[clock]) / len(inner)))
+            count = (groups + per_inner - 1) // per_inner
+            for index in range(count):
+                members = flops[index * len(flops) // count:(index + 1) * len(flops) // count]
+                point = (sum(location[f][0] for f in members) / len(members), sum(location[f][1] for f in members) / len(members))
+                model = min(inner, key=lambda driver: abs(places[driver][0] - point[0]) + abs(places[driver][1] - point[1]))
+                name = f"eco_clock_inner_{len(root_copies)}_{index}"
+                add_cell(name, frozen.cells[model][0])
+                location[name] = places[model]
+                connect(name, "A", root_copies[root])
+                inner_nets.append(new_net(f"eco_clock_inner_net_{len(root_copies)}_{index}"))
+                connect(name, "X", inner_nets[-1])
         for group in range(groups):
             members = flops[group * len(flops) // groups:(group + 1) * len(flops) // groups]
             point = (sum(location[f][0] for f in members) / len(members), sum(location[f][1] for f in members) / len(members))
@@ -661,6 +756,8 @@ def main():
             location[name] = point
             if gate:
                 connect(name, "A", gate_copies[gate])
+            elif inner_nets:
+                connect(name, "A", inner_nets[group * len(inner_nets) // groups])
             elif root:
                 connect(name, "A", root_copies[root])
             else:
