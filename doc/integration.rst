@@ -776,9 +776,9 @@ the product's names and formats. The points below differ from the product's.
      - 10.0 ns at ``clk``. The register port, scan shift and every budget in nanoseconds are the
        product's.
    * - Partition outline
-     - 880 x 206.72 um (72 rows), the same width, pins and pin order as the product's. The
-       partitions' north edges and channels are the product's, and each reaches 13.6 um further
-       south, with its lower left corner at y = 1030.88 um.
+     - 880 x 212.16 um (74 rows), the same width, pins and pin order as the product's. The
+       partitions' north edges and channels are the product's, and each reaches 19.04 um further
+       south, with its lower left corner at y = 1025.44 um.
    * - Partition port budgets
      - ``px_*`` 5.3 ns in and 5.9 ns out, the other ports 60% of 10 ns (6.0 ns) to the top, as
        ``spc_pixel_budgets.txt`` of the grade lists them.

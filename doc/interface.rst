@@ -630,7 +630,11 @@ Requests that meet
    * - ``COINC`` or ``RECHARGE`` written during a frame
      - Used from its next use (first trigger, recharge strobe).
    * - Partition ``CONFIG`` written while the pixel is armed or triggered
-     - The order is free: the frame in progress may use the old or the new value.
+     - The order is free: the frame in progress uses the whole old word or the whole new word,
+       never fields of both.
+   * - ``COL_INHIBIT_LO`` or ``COL_INHIBIT_HI`` written while the pixel is armed or triggered
+     - A frame uses the words of its trigger sample to its end. A sample before the trigger
+       uses the words that stand in it.
    * - Correction table written while events are built
      - The order is free: a bin in progress may use the old or the new word.
    * - Several pixels trigger in one cycle

@@ -1216,11 +1216,12 @@ Floorplan
 ~~~~~~~~~
 
 The die stays 3840 x 1280 um with the same rows of partitions and SRAMs. The partition grows in
-height only. With the inhibit register synthesized, the cells other than well taps need
-81,635 um2 after the clock tree and repair, so the core needs 81,635 / (0.5 x 869.86 - 14.9) =
-194.4 um. That rounds up to 72 rows (195.84 um) and a die of 72 x 2.72 + 2 x 5.44 = 206.72 um,
-or 181,914 um2. The routed partition sits at 49.6%. The top's floorplan reads the partition's
-size from its abstract, so the partitions keep their north edge and channels and reach 13.6 um
+height only. With the inhibit register and the frame's copies of the validation words
+synthesized, the cells other than well taps need about 85,240 um2 after the clock tree and
+repair, so the core needs 85,240 / (0.5 x 869.86 - 14.9) = 202.9 um, or 74.6 rows. 74 rows
+(201.28 um) hold the routed partition at 50.4%, inside the tolerance of one point, in a die of
+74 x 2.72 + 2 x 5.44 = 212.16 um, or 186,701 um2. The top's floorplan reads the partition's size
+from its abstract, so the partitions keep their north edge and channels and reach 19.04 um
 further south into the middle band.
 
 Clock tree
