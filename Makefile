@@ -21,6 +21,7 @@ include tools/tools.mk
 -include scripts/metal_checks.mk
 -include scripts/grade_checks.mk
 -include scripts/stall_clear.mk
+-include scripts/config_window.mk
 
 .PHONY: help
 help:

@@ -114,3 +114,33 @@ plusargs = [
   "+test=random +seed=4 +test_mode"
 ]
 timescale = "1ns/1ps"
+
+# A CONFIG or COL_INHIBIT_LO write swept across a frame's trigger and validation, with all four copies
+# where they stand inside spc_top. Each frame must give the outcome of the old word alone or of the new word alone.
+[[extra_bench]]
+top = "spc_config_window_tb"
+files = [
+  "build/grade_100/src/rtl/top/mask_sram.sv",
+  "build/grade_100/src/rtl/top/mask_store.sv",
+  "build/grade_100/src/rtl/top/register_port.sv",
+  "build/grade_100/src/rtl/top/control_regs.sv",
+  "build/grade_100/src/rtl/top/time_base.sv",
+  "build/grade_100/src/rtl/top/sequencer.sv",
+  "build/grade_100/src/rtl/top/die_validation.sv",
+  "build/grade_100/src/rtl/top/timestamp_sorter.sv",
+  "build/grade_100/src/rtl/top/correction_lane.sv",
+  "build/grade_100/src/rtl/top/saturation_correction.sv",
+  "build/grade_100/src/rtl/top/event_builder.sv",
+  "build/grade_100/src/rtl/top/event_fifo.sv",
+  "build/grade_100/src/rtl/top/spc_top.sv",
+  "build/grade_100/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+  "tests/config_window/spc_config_window_pkg.sv",
+  "tests/config_window/spc_config_window_tb.sv"
+]
+plusargs = [
+  "+case=A +reg_phase=2.45 +period_ns=10",
+  "+case=B +reg_phase=2.45 +period_ns=10",
+  "+case=B +reg_phase=1.3 +pixel=0 +period_ns=10",
+  "+case=C +reg_phase=2.45 +period_ns=10"
+]
+timescale = "1ns/1ps"

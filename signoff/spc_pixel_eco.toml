@@ -165,3 +165,33 @@ plusargs = [
   "+test=random +seed=4 +test_mode"
 ]
 timescale = "1ns/1ps"
+
+# A CONFIG or COL_INHIBIT_LO write swept across a frame's trigger and validation, with all four copies
+# where they stand inside spc_top. Each frame must give the outcome of the old word alone or of the new word alone.
+[[extra_bench]]
+top = "spc_config_window_tb"
+files = [
+  "build/eco/src/rtl/top/mask_sram.sv",
+  "build/eco/src/rtl/top/mask_store.sv",
+  "build/eco/src/rtl/top/register_port.sv",
+  "build/eco/src/rtl/top/control_regs.sv",
+  "build/eco/src/rtl/top/time_base.sv",
+  "build/eco/src/rtl/top/sequencer.sv",
+  "build/eco/src/rtl/top/die_validation.sv",
+  "build/eco/src/rtl/top/timestamp_sorter.sv",
+  "build/eco/src/rtl/top/correction_lane.sv",
+  "build/eco/src/rtl/top/saturation_correction.sv",
+  "build/eco/src/rtl/top/event_builder.sv",
+  "build/eco/src/rtl/top/event_fifo.sv",
+  "build/eco/src/rtl/top/spc_top.sv",
+  "build/eco/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+  "tests/config_window/spc_config_window_pkg.sv",
+  "tests/config_window/spc_config_window_tb.sv"
+]
+plusargs = [
+  "+case=A +reg_phase=2.45",
+  "+case=B +reg_phase=2.45",
+  "+case=B +reg_phase=1.3 +pixel=0",
+  "+case=C +reg_phase=2.45"
+]
+timescale = "1ns/1ps"

@@ -165,3 +165,24 @@ plusargs = [
   "+reg_phase=0.7 +clear_word=0000000f"
 ]
 timescale = "1ns/1ps"
+
+# A CONFIG or COL_INHIBIT_LO write swept across a frame's trigger and validation at several phases of
+# reg_clk against clk. Each frame must give the outcome of the old word alone or of the new word alone.
+[[extra_bench]]
+top = "spc_config_window_tb"
+files = [
+  "tests/config_window/spc_config_window_pkg.sv",
+  "tests/config_window/spc_config_window_tb.sv"
+]
+plusargs = [
+  "+case=A +reg_phase=2.45 +period_ns=10",
+  "+case=A +reg_phase=0.7 +pixel=0 +period_ns=10",
+  "+case=A +reg_phase=3.7 +period_ns=10",
+  "+case=B +reg_phase=2.45 +period_ns=10",
+  "+case=B +reg_phase=1.3 +pixel=0 +period_ns=10",
+  "+case=B +reg_phase=3.1 +pixel=3 +period_ns=10",
+  "+case=C +reg_phase=2.45 +period_ns=10",
+  "+case=C +reg_phase=0.3 +pixel=0 +period_ns=10",
+  "+case=C +reg_phase=3.7 +pixel=1 +period_ns=10"
+]
+timescale = "1ns/1ps"
