@@ -646,6 +646,38 @@ def main():
     def nearest_driver(nets, point):
         return min(nets, key=lambda net: distance(net, point))
 
+    # Find the leaves that clock a register of an input port
+    def reads_input(sink):
+        data = [net for pin, net in frozen.cells[sink][1].items() if pin in ("D", "DE")]
+        return any(frozen.root(net)[0] in frozen.inputs for net in data)
+
+    port_leaves = {net for nets in leaves.values() for net in nets
+                   if any(frozen.kind(sink) == "sequential" and pin == "CLK" and reads_input(sink)
+                          for sink, pin in frozen.sinks.get(net, []))}
+    print(f"plan: {len(port_leaves)} clock leaves clock registers of input ports", flush=True)
+
+    # A gate copy whose frozen gate shares a buffered clock net with other gates takes a copy of that buffer,
+    # fed from the buffer's own input, so that the shared net keeps its load. The configuration gate's copy on
+    # that net delayed the always-on gate behind it, and so the array's input registers, by 0.12 ns at ss.
+    clock_copies = {}
+
+    def gate_clock(gate, pin, net, point):
+        if pin != "CLK" or net not in frozen.driver:
+            return ("db", net)
+        driver = frozen.driver[net][0]
+        feed = frozen.inputs_of(driver).get("A")
+        shared = [sink for sink, _ in frozen.sinks.get(net, []) if sink != gate]
+        if frozen.kind(driver) != "buffer" or feed not in frozen.driver or not shared or driver not in places:
+            return ("db", net)
+        if driver not in clock_copies:
+            name = f"eco_clock_feed_{len(clock_copies)}"
+            add_cell(name, frozen.cells[driver][0])
+            location[name] = places[driver]
+            connect(name, "A", ("db", feed))
+            clock_copies[driver] = new_net(f"eco_clock_feed_net_{len(clock_copies)}")
+            connect(name, "X", clock_copies[driver])
+        return clock_copies[driver]
+
     # Clock the new flops from leaves of their own branch
     by_clock = collections.defaultdict(list)
     for name in new_registers:
@@ -656,13 +688,16 @@ def main():
     for clock, flops in sorted(by_clock.items()):
         if not leaves.get(clock):
             sys.exit(f"plan: no clock leaf in the layout for {flops[0]}")
-        # A few flops join the nearest frozen leaf that stays within the branch's largest leaf, so that no leaf's
-        # clock slew grows past the others'
+        # A few flops join the nearest frozen leaf that clocks no register of an input port and stays within the
+        # branch's largest leaf, so that no leaf's clock slew grows past the others' and the port registers keep
+        # the arrival that the top's hold at the partition pins was closed with. Four block_count flops on the
+        # leaf of px_col[45:49] delayed it by 0.11 ns at ss.
         if len(flops) < LEAF_MINIMUM:
             most = max(len(frozen.sinks.get(net, [])) for net in leaves[clock])
             added = collections.Counter()
             for flop in flops:
-                room = [net for net in leaves[clock] if len(frozen.sinks.get(net, [])) + added[net] < most]
+                room = [net for net in leaves[clock] if len(frozen.sinks.get(net, [])) + added[net] < most
+                        and net not in port_leaves]
                 leaf = nearest_driver(room or leaves[clock], location[flop])
                 added[leaf] += 1
                 connect(flop, "CLK", ("db", leaf))
@@ -683,7 +718,7 @@ def main():
             add_cell(copy, frozen.cells[gate][0])
             location[copy] = (sum(location[f][0] for f in flops) / len(flops), sum(location[f][1] for f in flops) / len(flops))
             for pin, net in frozen.inputs_of(gate).items():
-                connect(copy, pin, ("db", net))
+                connect(copy, pin, gate_clock(gate, pin, net, location[copy]))
             gate_copies[gate] = new_net(f"eco_clock_gate_net_{len(gate_copies)}")
             connect(copy, "GCLK", gate_copies[gate])
         # Where the leaves hang on one root buffer behind the clock gate, give the new leaves a branch of the same
@@ -720,7 +755,7 @@ def main():
             add_cell(copy, frozen.cells[feed_gate][0])
             location[copy] = places[feed_gate]
             for pin, net in frozen.inputs_of(feed_gate).items():
-                connect(copy, pin, ("db", net))
+                connect(copy, pin, gate_clock(feed_gate, pin, net, location[copy]))
             gate_copies[feed_gate] = new_net(f"eco_clock_gate_net_{len(gate_copies)}")
             connect(copy, "GCLK", gate_copies[feed_gate])
             copy = f"eco_clock_root_{len(root_copies)}"
