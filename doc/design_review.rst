@@ -10,7 +10,8 @@ views, the cell Liberty and the plan, and the plan was fixed. No requirement was
 The later rows come from the work itself: mutants that survive the partition's testbenches (G1 to
 G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M4). A review of release
 1.2 gave rows V1 and V2, and changed M1 and M2. The 100 MHz grade's first builds gave rows T1 to
-T5.
+T5. A review of the frame's decisions against register writes and of the power target's corner
+gave rows W1 to W3.
 
 The column *Covered by* names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run
 that covers the finding, and its latest figure. Unless a row names another run, that is
@@ -420,3 +421,37 @@ rule that no test at the ports can check.
        which also stops the coverage and mutant groups of ``spc_top_100``.
      - ``spc_top_100-1``.
      - open
+   * - W1
+     - high
+     - A partition ``CONFIG`` write between a pixel's trigger and the end of its validation split
+       one decision between two words: ``WINDOW`` came from the trigger sample, ``T_GROUP``,
+       ``T_QUAD`` and ``T_PIXEL`` were read live in the three level cycles. Old 0x01A and new
+       0x029 gave ``px_abort`` in ``t + 17``, the old window with the new ``T_GROUP``. Old 0x117
+       and new 0x027, which both reject two lit columns of one group, gave an event.
+     - The late change's patch loads copies of the three thresholds in the trigger sample, as
+       ``WINDOW`` is loaded, and the levels read only the copies. The frozen partition keeps its
+       live reads.
+     - ``spc_config_window_tb`` cases A and B, swept across the frame at 12 and 10 ns in both ECO
+       configurations, the metal-only change and the grade. ``make check-config-window`` fails
+       them on a copy without the copies (``spc_pixel_eco-8``).
+     - closed
+   * - W2
+     - high
+     - The late change's inhibit words gated each window sample with the word of that sample, so
+       a ``COL_INHIBIT_LO`` write inside a window lit column 1 before it and column 2 after it,
+       and two columns of a group passed ``T_GROUP`` 2 where each word alone lights one.
+     - Copies of both words, loaded in the trigger sample, gate the later window samples. A write
+       held back until the window ends was tried first and failed the locked partition
+       testbench, whose driver does not keep the write data after an access.
+     - ``spc_config_window_tb`` case C, as W1 (``spc_pixel_eco-8``).
+     - closed
+   * - W3
+     - medium
+     - Armed-idle power was measured at tt_025C_1v80 only, while the requirements set the target
+       at ss, 1.60 V, 100 C, where the cells leak about 1,400 times as much and dynamic power
+       falls with the supply, so the ratio rises.
+     - ``make check-idle-power`` and the checks of the late change, the metal-only change and the
+       grade measure at ss_100C_1v60 against the specification's 15%, and at tt against the 10%
+       of this work, with each corner's Liberty, parasitics and partition views.
+     - The idle power checks of the release run.
+     - closed
