@@ -9,8 +9,8 @@ views, the cell Liberty and the plan, and the plan was fixed. No requirement was
 
 The later rows come from the work itself: mutants that survive the partition's testbenches (G1 to
 G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M4). A review of release
-1.2 gave rows V1 and V2, and changed M1 and M2. The 100 MHz grade's first builds gave rows T1 to
-T5. A review of the frame's decisions against register writes and of the power target's corner
+1.2 gave rows V1 and V2, and changed M1 and M2. The 100 MHz grade's builds gave rows T1 to
+T6. A review of the frame's decisions against register writes and of the power target's corner
 gave rows W1 to W3.
 
 The column *Covered by* names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run
@@ -420,6 +420,17 @@ rule that no test at the ports can check.
      - None here: the testbench is locked. The run stays in the grade's bench as a listed miss,
        which also stops the coverage and mutant groups of ``spc_top_100``.
      - ``spc_top_100-1``.
+     - open
+   * - T6
+     - low
+     - 100 MHz grade. With the frame's copies the partition grows to 74 rows, and the scan stitch
+       then puts the first register of chain 0 among the mask store's capture registers beside
+       the SRAMs, 0.593 ns after the port registers' mean at ss, past sign-off's 0.5 ns.
+     - None yet. No buffer makes a register earlier. Delaying the other 79 port registers to
+       within 0.35 ns of it broke the hold of ``ev_ready`` into the event FIFO by 0.016 ns at ff,
+       so that try was not kept. Keeping the capture registers off the chain heads is the next
+       try.
+     - Sign-off's clocks group of ``spc_top_100``, listed as pending.
      - open
    * - W1
      - high

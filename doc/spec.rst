@@ -682,6 +682,12 @@ along the SRAM row, each edge-aligned on one ring bar and about 10 um wide. The 
 3% per rail is shared as 1% in the partition and 2% at the top, because the drops of the two
 levels add. Each SRAM counts as 5 mW.
 
+Armed-idle power is measured on the routed layouts with extracted parasitics, in the idle bench
+and over the testbench's sustained workload, at ss_100C_1v60 against the requirement's 15% of full
+load, and at tt_025C_1v80 against the 10% that this work aims for. At ss the cells leak about
+1,400 times as much as at tt (``sdfrtp_1``: 20.69 against 0.0147 in the kit's Liberty), while the
+dynamic power falls with the supply, so the ss ratio is the higher one.
+
 Trial synthesis
 ---------------
 
