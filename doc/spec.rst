@@ -986,9 +986,9 @@ drivers. The estimate below uses the cell sizes of ``sky130_fd_sc_hd``.
      - 2,450
      - ``hit`` and the group level, x = 40 to 720 um, y = 140 to 188 um
    * - The copies' clock branch (copies of the validation gate, its root buffer and two inner
-       buffers, 8 leaf buffers) and 4 scan-enable buffers
-     - 16
-     - 200
+       buffers, 8 leaf buffers) and 8 scan-enable buffers of 9 copies each
+     - 20
+     - 220
      - same
    * - Repeaters on the 64 inhibit bits, which run 300 to 700 um from the configuration region
        to the copies, one each
@@ -996,8 +996,8 @@ drivers. The estimate below uses the cell sizes of ``sky130_fd_sc_hd``.
      - 320
      - between the two regions
    * - Total
-     - about 543
-     - about 7,140
+     - about 547
+     - about 7,160
      -
 
 The configuration region holds 11,700 um2 of filler at 38% logic, and the column region

@@ -120,12 +120,12 @@ except = [
 ]
 reason = "the ECO removes the frozen cones that its new drivers replace, with their antenna diodes; no other frozen cell is moved or removed"
 
-# Cells and routes of the ECO. The specification estimates 543 cells for the change. The bound is twice
+# Cells and routes of the ECO. The specification estimates 547 cells for the change. The bound is twice
 # that, for the synthesized cones and the buffers that repair adds on the new wires, and each new cell
 # may touch about five nets.
 [[goal]]
 figure = "cells_added"
-max = 1086
+max = 1094
 
 [[goal]]
 figure = "cells_moved"
@@ -137,7 +137,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2715
+max = 2735
 
 # The clock gating rules, bound into the design. The main bench may not reach inside the design, so the
 # rules run in a copy of its runs, which mutants and coverage take.

@@ -355,6 +355,16 @@ foreach line [split [read $file] \n] {
   if {[dict exists $loaded_pins $pin]} { dict set overloaded [[dict get $loaded_pins $pin] getName] [dict get $loaded_pins $pin] }
 }
 close $file
+
+# A frozen driver that gains eight new sinks or more gets them behind a buffer too, since the estimate
+# of the global routes passed a select net of the inhibit words that extraction put 2% over its limit
+foreach net $loaded_nets {
+  set new_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $frozen_cells [[$iterm getInst] getName]]} { incr new_sinks }
+  }
+  if {$new_sinks >= 8} { dict set overloaded [$net getName] $net }
+}
 set load_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 foreach net [dict values $overloaded] {
   set driver ""

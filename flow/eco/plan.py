@@ -35,10 +35,15 @@ INVERTER = "sky130_fd_sc_hd__inv_2"
 GATE_LEAF = "sky130_fd_sc_hd__clkbuf_16"
 GATE_LEAF_FLOPS = 16
 
-# Scan enable buffers for the new flops, and the flops on each
+# Scan enable buffers for the new flops, and the flops on each: fewer for flops spread along the columns
 ENABLE_BUFFER = "sky130_fd_sc_hd__buf_2"
 RESET_BUFFER = "sky130_fd_sc_hd__buf_2"
 ENABLE_FLOPS = 18
+SPREAD_ENABLE_FLOPS = 9
+
+# Copy of a shared clock buffer in front of a gate copy. It drives one gate where the frozen buffer drives
+# three, so a smaller one keeps the copy's arrival: a clkbuf_8 made the inhibit flops 0.32 ns early at ss.
+CLOCK_FEED = "sky130_fd_sc_hd__clkbuf_2"
 
 # Weight of a new flop's clock branch against one of its data connections, in placement
 BRANCH_PULL = 3
@@ -390,11 +395,14 @@ def main():
         if patched.value(port) != frozen.value(port):
             sys.exit(f"plan: output {port} changes function, which the plan cannot follow")
 
-    # Frozen nets by their response after the new drivers, constants left out
+    # Frozen nets by their response after the new drivers, constants left out. A re-driven net and its buffer
+    # tree already answer with their new function, so a cone that a new driver reads would read its own output
+    # there: the trigger's new inverter took the frozen ~trigger net as its input, a loop.
+    redriven = {root for root, _ in roots.values()}
     frozen_by_ident = collections.defaultdict(list)
     for net in frozen_nets:
         signature = frozen.value(net)
-        if not weak(signature):
+        if not weak(signature) and frozen.root(net)[0] not in redriven:
             frozen_by_ident[signature].append(net)
 
     # Copy the changed cones, stopping at nets that the layout already holds
@@ -671,7 +679,7 @@ def main():
             return ("db", net)
         if driver not in clock_copies:
             name = f"eco_clock_feed_{len(clock_copies)}"
-            add_cell(name, frozen.cells[driver][0])
+            add_cell(name, CLOCK_FEED)
             location[name] = places[driver]
             connect(name, "A", ("db", feed))
             clock_copies[driver] = new_net(f"eco_clock_feed_net_{len(clock_copies)}")
@@ -701,6 +709,9 @@ def main():
                 leaf = nearest_driver(room or leaves[clock], location[flop])
                 added[leaf] += 1
                 connect(flop, "CLK", ("db", leaf))
+
+                # Place the flop beside its leaf, which may lie farther than its logic
+                location[flop] = places[frozen.driver[leaf][0]]
             continue
         flops = sorted(flops, key=lambda flop: location[flop])
 
@@ -845,18 +856,22 @@ def main():
 
     # Feed the scan enables of the new flops from buffers of their own on the nearest branch of scan_en
     flops = sorted(new_registers, key=lambda flop: location[flop])
-    groups = (len(flops) + ENABLE_FLOPS - 1) // ENABLE_FLOPS
-    for group in range(groups):
-        members = flops[group * len(flops) // groups:(group + 1) * len(flops) // groups]
-        point = (sum(location[f][0] for f in members) / len(members), sum(location[f][1] for f in members) / len(members))
-        name = f"eco_scan_enable_{group}"
-        add_cell(name, ENABLE_BUFFER)
-        location[name] = point
-        connect(name, "A", ("db", nearest_driver(scan_enable, point)))
-        output = new_net(f"eco_scan_enable_net_{group}")
-        connect(name, "X", output)
-        for flop in members:
-            connect(flop, "SCE", output)
+    enable_buffers = 0
+    for kind, size in ((input_registers, ENABLE_FLOPS), (set(new_registers) - input_registers, SPREAD_ENABLE_FLOPS)):
+        kind_flops = [flop for flop in flops if flop in kind]
+        groups = (len(kind_flops) + size - 1) // size
+        for group in range(groups):
+            members = kind_flops[group * len(kind_flops) // groups:(group + 1) * len(kind_flops) // groups]
+            point = (sum(location[f][0] for f in members) / len(members), sum(location[f][1] for f in members) / len(members))
+            name = f"eco_scan_enable_{enable_buffers}"
+            add_cell(name, ENABLE_BUFFER)
+            location[name] = point
+            connect(name, "A", ("db", nearest_driver(scan_enable, point)))
+            output = new_net(f"eco_scan_enable_net_{enable_buffers}")
+            enable_buffers += 1
+            connect(name, "X", output)
+            for flop in members:
+                connect(flop, "SCE", output)
 
     # Feed the asynchronous resets of the new flops through buffers of their own, like the scan enables
     for pin in ("RESET_B", "SET_B"):
