@@ -425,7 +425,9 @@ rule that no test at the ports can check.
      - low
      - 100 MHz grade. With the frame's copies the partition grows to 74 rows, and the scan stitch
        then puts the first register of chain 0 among the mask store's capture registers beside
-       the SRAMs, 0.593 ns after the port registers' mean at ss, past sign-off's 0.5 ns.
+       the SRAMs, 0.593 ns after the port registers' mean at ss, past sign-off's 0.5 ns. The top's
+       own checks also miss: flat setup -0.027 ns at ss, a boundary register of ``u_pixel2``
+       0.559 ns from the mean (bar 0.300 ns), and armed idle 10.1% at tt (target 10%).
      - None yet. No buffer makes a register earlier. Delaying the other 79 port registers to
        within 0.35 ns of it broke the hold of ``ev_ready`` into the event FIFO by 0.016 ns at ff,
        so that try was not kept. Keeping the capture registers off the chain heads is the next
