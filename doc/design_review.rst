@@ -11,7 +11,7 @@ The later rows come from the work itself: mutants that survive the partition's t
 G3), the spare cells of release 1.2 (P1) and the metal-only change (M1 to M4). A review of release
 1.2 gave rows V1 and V2, and changed M1 and M2. The 100 MHz grade's builds gave rows T1 to
 T6. A review of the frame's decisions against register writes and of the power target's corner
-gave rows W1 to W3.
+gave rows W1 to W4.
 
 The column *Covered by* names the testbench run (``+test=NAME`` of ``spc_tb``) or the layout run
 that covers the finding, and its latest figure. Unless a row names another run, that is
@@ -468,3 +468,16 @@ rule that no test at the ports can check.
        of this work, with each corner's Liberty, parasitics and partition views.
      - The idle power checks of the release run.
      - closed
+   * - W4
+     - medium
+     - The tops keep their cells, and the frame's copies raise the hold requirement of the ECO
+       partition's timing view at the array pins: ``px_col[46]`` needs 1.152 ns at ss against
+       1.003 ns with the late change alone and 0.888 ns frozen. ``px2_col[46]`` into ``u_pixel2``
+       misses hold by 0.078 ns at ss and ``px3_col[0]`` into ``u_pixel3`` by 0.021 ns at ff.
+     - None yet. The copies and their wires load the always-on branch behind the array's input
+       registers; a copy of the shared clock buffer in front of the configuration gate's copy and
+       the ``block_count`` flops off the array's leaves took back about 0.14 ns at ss. Flat timing
+       over the four placements meets hold at +0.016 ns at ff.
+     - Sign-off's slack group of ``spc_top_eco`` and ``spc_top_metal``, listed as pending
+       (``release-9``).
+     - open

@@ -676,21 +676,23 @@ Late change
 
 The late change adds two words to each partition's configuration window, ``COL_INHIBIT_LO`` and
 ``COL_INHIBIT_HI`` at spare words 0x04 and 0x05 (top addresses ``0x0204 + 0x40p`` and
-``0x0205 + 0x40p``). They inhibit chosen columns from the trigger and from validation. The
+``0x0205 + 0x40p``). They inhibit chosen columns from the trigger and from validation. The change
+also keeps a frame's inhibit words and thresholds from its trigger sample, in 70 copy flops. The
 specification's section *Late change* gives the rules. The change is an ECO on the frozen
 partition. It keeps the outline, the pins and their order, the scan ports and the top's own
-layout, and appends 69 flops to the partition's chains.
+layout, and appends 139 flops to the partition's chains.
 
 You apply it with ``make eco-pixel eco-top``. The first target patches a copy of the RTL,
 synthesizes it and edits the routed partition, and leaves the database, netlist, GDS and SPEF in
 ``build/eco/spc_pixel/final/`` and, with ``eco-pixel-views``, the abstract and timing views in
 ``build/eco/spc_pixel/views/``, under the frozen partition's file names. The second merges that
-GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. Both ECO levels pass
-sign-off (run ``release-6``), and three builds give the same ECO partition, cell for cell. The
-ECO adds 607 cells (two of them a copy of ``u_gate_config`` and of its root buffer, which clock
-the 64 inhibit flops through 8 new leaves), moves and resizes none, and reroutes 1,301 nets. The
-partition's utilization rises to 54.05%, above its 50% target, because the outline is kept;
-``signoff/pending`` lists it.
+GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. The ECO adds 1,099
+cells, moves and resizes none, and reroutes 2,518 nets (run ``release-9``). Copies of
+``u_gate_config`` and of its root buffer clock the 64 inhibit flops through 8 new leaves, and
+copies of ``u_gate_timestamp``, its root buffer and two inner buffers clock the 70 frame copies
+through 8 more. The cell count is 5 over the ECO's own bound of twice the specification's estimate,
+so both ECO levels end SIGNOFF OPEN on that item alone. The partition's utilization rises to
+56.0%, above its 50% target, because the outline is kept. ``signoff/pending`` lists both.
 
 SRAM timing
 -----------

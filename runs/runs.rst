@@ -435,3 +435,19 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 602,225 top
+   * - spc_pixel_eco-8
+     - the late change with the frame's copies on the frozen partition, seven layout attempts; the last routes clean and passes sign-off's layout and timing groups and the top's hold at the array pins
+     - +0.409 partition (attempt 5)
+     - 0
+     - +0.066 partition, +0.006 ECO top
+     - 0
+     - 0
+     - 87,125 partition
+   * - release-8
+     - clean make signoff of 12174e5, product and grade lanes: spc_pixel, spc_top, spc_pixel_100 PASS, spc_top_100 OPEN; spc_pixel_eco FAIL on a loop of the plan, product lane stopped there
+     - +0.530 partition, +1.329 top, +0.485 ECO partition, +0.300 grade partition, +0.297 grade top
+     - 0
+     - +0.081 partition, +0.054 top, +0.091 ECO partition, +0.039 grade top
+     - 0
+     - 0
+     - 602,225 top, 617,943 grade top
