@@ -444,9 +444,10 @@ rule that no test at the ports can check.
      - The late change's patch loads copies of the three thresholds in the trigger sample, as
        ``WINDOW`` is loaded, and the levels read only the copies. The frozen partition keeps its
        live reads.
-     - ``spc_config_window_tb`` cases A and B, swept across the frame at 12 and 10 ns in both ECO
-       configurations, the metal-only change and the grade. ``make check-config-window`` fails
-       them on a copy without the copies (``spc_pixel_eco-8``).
+     - ``spc_config_window_tb`` cases A and B, swept across the frame at 12 and 10 ns. Its runs
+       pass in the coverage groups of ``spc_pixel_eco``, ``spc_top_eco``, ``spc_top_metal``,
+       ``spc_pixel_100`` and ``spc_top_100`` in ``release-9``, and ``make check-config-window``
+       fails them on a copy without the copies and passes them on the sources.
      - closed
    * - W2
      - high
@@ -456,7 +457,7 @@ rule that no test at the ports can check.
      - Copies of both words, loaded in the trigger sample, gate the later window samples. A write
        held back until the window ends was tried first and failed the locked partition
        testbench, whose driver does not keep the write data after an access.
-     - ``spc_config_window_tb`` case C, as W1 (``spc_pixel_eco-8``).
+     - ``spc_config_window_tb`` case C, as W1.
      - closed
    * - W3
      - medium
@@ -466,7 +467,9 @@ rule that no test at the ports can check.
      - ``make check-idle-power`` and the checks of the late change, the metal-only change and the
        grade measure at ss_100C_1v60 against the specification's 15%, and at tt against the 10%
        of this work, with each corner's Liberty, parasitics and partition views.
-     - The idle power checks of the release run.
+     - The idle power checks of ``release-9``: 11.0% at ss and 9.4% at tt on the frozen design,
+       11.3% and 9.7% with the ECO, 11.3% and 9.8% with the metal-only change, 11.4% and 10.1%
+       for the grade (its tt figure listed).
      - closed
    * - W4
      - medium

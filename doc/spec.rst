@@ -1016,14 +1016,14 @@ each). Either way the port registers stay within the boundary arrival check.
 The validation branch has a level of inner buffers between its root buffer and its leaves, so the
 70 copies get copies of the gate, the root buffer and two inner buffers, with four new leaves on
 each inner copy, as many as a frozen inner buffer carries. Their clocks then arrive with the
-branch's (the farthest copy lies 0.215 ns from the partition's mean at ss). Leaves of the copies
+branch's (sign-off's port register skew of the partition is 0.189 ns at ss). Leaves of the copies
 straight on the root copy clocked them 0.44 ns early, and new leaves on one frozen inner net made
 the registers below it 0.34 ns late. The ``block_count`` flops hang on the nearest always-on
 leaves that stay within the branch's largest leaf, so that no leaf's clock slew grows past the
 others'.
 
 The cells do not fit the utilization target. The routed partition, spares included, is at 50.7% of
-its 158,523 um2 of rows, and the added cells bring it to about 55.2% (56.0% measured, with the
+its 158,523 um2 of rows, and the added cells bring it to about 55.2% (56.8% measured, with the
 repair buffers), above the 50% target and its tolerance of one point. The outline is kept, as the
 change requires, so this stands as a miss of the ECO and is not relaxed.
 

@@ -451,3 +451,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 602,225 top, 617,943 grade top
+   * - release-9
+     - clean make signoff of e0adcdb, product and grade lanes, 107 minutes: spc_pixel, spc_top, spc_pixel_100 PASS; spc_pixel_eco OPEN on its cell goal; spc_top_eco, spc_top_metal FAIL on hold at the array pins by the partition's view; spc_top_100 OPEN; 17 steps passed, 4 failed
+     - +0.530 partition, +1.329 top, +0.458 ECO partition, +0.885 ECO and metal tops, +0.300 grade partition, +0.297 grade top
+     - 0
+     - +0.081 partition, +0.054 top, +0.091 ECO partition, -0.021 ECO and metal tops, +0.039 grade top
+     - 0
+     - 0
+     - 602,225 top, 617,943 grade top

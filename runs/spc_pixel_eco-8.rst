@@ -41,9 +41,11 @@ clocks, routing and antenna (``--only``). Cells are sign-off's ``cells_added``.
                                                                              repair undone, setup -1.367 ns
 5    copies of the gate, root buffer and two inner buffers, four     985     the partition's groups pass but
      leaves on each; few new flops on leaves within the largest              goals; the top's hold misses
-6    as 5, few new flops off the leaves of input port registers     --      the top's hold misses
-7    as 6, the configuration gate's copy behind a copy of its        --      the top's hold passes
-     clock buffer
+6    as 5, few new flops off the leaves of input port registers      --      the top's hold misses
+7    as 6, the configuration gate's copy behind a copy of its        --      the top's hold passes, but the
+     clock buffer                                                            plan had made a loop
+8    as 7, re-driven nets out of the plan's matches, few new flops   1099    every group passes but goals;
+     beside their leaf, a clkbuf_2 clock feed, scan enables of 9             the top's hold misses
 ===  ==============================================================  ======  =================================
 
 In attempt 1 the copies crowded the 200 um of the configuration region beside the inhibit words:
@@ -81,20 +83,26 @@ other leaves (-0.032 ns at ss, -0.010 ns at ff), and attempt 7 hung the gate cop
 ``clkbuf_leaf_0_clk`` on the root net: +0.015 ns at ss and +0.006 ns at ff, against +0.011 ns at
 ff with the late change alone in ``release-7``.
 
-Figures of attempt 5
+Attempt 7 passed the layout and timing groups, but its plan had matched the new ``~trigger``
+cone's inner net to the frozen ``~trigger`` net that the ECO re-drives, a loop that ``release-8``
+found. Attempt 8, the stage as it stands, builds that cone anew, and the top's hold at the array
+pins then misses again (``release-9``: -0.021 ns at ff, -0.078 ns at ss).
+
+Figures of attempt 8
 --------------------
 
-==============================  ==============  ==============
-figure                          late change     with the copies
-                                (``release-7``) (attempt 5)
-==============================  ==============  ==============
-setup / hold (ns)               +0.516 / +0.095 +0.409 / +0.066
-cells added, moved, resized     607, 0, 0       985, 0, 0
-scan flops added                69              139
-utilization                     54.05%          56.0%
-==============================  ==============  ==============
+==============================  =================  =================
+figure                          late change        with the copies
+                                (``release-7``)    (``release-9``)
+==============================  =================  =================
+setup / hold (ns)               +0.516 / +0.095    +0.458 / +0.091
+cells added, moved, resized     607, 0, 0          1099, 0, 0
+nets rerouted                   1301               2518
+scan flops added                69                 139
+utilization                     54.05%             56.8%
+==============================  =================  =================
 
-The specification's estimate of the change grows from 323 to 543 cells with the copies, their
-clock branch and the repeaters on the 64 inhibit bits that cross to them, and the ECO's bounds
-stay twice that. Not run here: the other sign-off groups, which the whole run of the release
-takes.
+The specification's estimate of the change grows from 323 to 547 cells with the copies, their
+clock branch and scan enables and the repeaters on the 64 inhibit bits that cross to them, and the
+ECO's bounds stay twice that: 1,094 cells, which attempt 8 misses by 5 (listed). The attempts
+before ``release-9`` ran the groups named above, not whole sign-off runs.
