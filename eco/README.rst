@@ -9,8 +9,9 @@ are. This folder holds the change as patches for ``patch -p1``, taken against th
 File                Contents
 =================== ===============================================================
 ``rtl.patch``       The inhibit words in ``pixel_config``, the column gating, the
-                    inhibit abort and the trigger block in ``trigger_tree``, the
-                    added abort term in ``pixel_control``, and the wiring in
+                    inhibit abort, the trigger block and the frame's copies of the
+                    inhibit words and thresholds in ``trigger_tree``, the added
+                    abort term in ``pixel_control``, and the wiring in
                     ``spc_pixel``
 ``testbench.patch`` The reference model and the tests of the change
 =================== ===============================================================
