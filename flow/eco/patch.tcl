@@ -332,6 +332,29 @@ foreach net [$block getNets] {
 
 foreach net $held_nets { $net setDoNotTouch 1 }
 global_route -start_incremental
+
+# Give a new flop whose output breaks the slew or load limit the strongest drive of its kind, in place of the
+# buffer that repair would put beside it. The inhibit words' bits each fan out across the trigger's columns.
+set strong 0
+set file [open $reports/eco_electrical_before.rpt]
+set violating [dict create]
+foreach line [split [read $file] \n] {
+  if {[string match "*(VIOLATED)*" $line]} { dict set violating [lindex $line 0] 1 }
+}
+close $file
+foreach inst $new_cells {
+  set master [$inst getMaster]
+  if {![$master isSequential] || ![regexp {^(.*__s?e?df\w*)_\d+$} [$master getName] -> kind]} continue
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || ![dict exists $violating "[string map {\\ {}} [$inst getName]]/Q"]} continue
+  set stronger [[ord::get_db] findMaster ${kind}_4]
+  if {$stronger eq "NULL" || $stronger eq $master} continue
+  $inst swapMaster $stronger
+  incr strong
+}
+puts "eco: $strong new flops take the strongest drive"
+place_new_cells
+check_frozen placement
 repair_design
 
 # Move the new sinks of each frozen net that now breaks a slew or load limit behind one buffer at its
@@ -365,22 +388,24 @@ foreach net $loaded_nets {
   }
   if {$new_sinks >= 8} { dict set overloaded [$net getName] $net }
 }
-set load_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-foreach net [dict values $overloaded] {
+
+proc buffer_new_sinks {net} {
+  set block [ord::get_db_block]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
-    if {[$iterm isInputSignal] && ![dict exists $frozen_cells [[$iterm getInst] getName]]} { lappend sinks $iterm }
+    if {[$iterm isInputSignal] && ![dict exists $::frozen_cells [[$iterm getInst] getName]]} { lappend sinks $iterm }
   }
-  if {$driver eq "" || ![llength $sinks]} continue
-  set name eco_load_[llength $new_cells]
-  set buffer [odb::dbInst_create $block $load_buffer $name]
+  if {$driver eq "" || ![llength $sinks]} return
+  set name eco_load_[llength $::new_cells]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
   lassign [$driver getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend new_cells $buffer
+  lappend ::new_cells $buffer
   set output [odb::dbNet_create $block ${name}_net]
+  set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   foreach iterm $sinks {
     $iterm disconnect
@@ -388,10 +413,14 @@ foreach net [dict values $overloaded] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  $net setDoNotTouch 1
-  dict set touched ${name}_net 1
+  $net setDoNotTouch $held
+  dict set ::touched ${name}_net 1
+  dict set ::touched [$net getName] 1
   puts "eco: [llength $sinks] new sinks of [$net getName] moved behind $name"
+  return [list $net $output]
 }
+
+foreach net [dict values $overloaded] { buffer_new_sinks $net }
 global_connect
 repair_design
 puts "eco: [llength $loaded_nets] frozen nets with new pins, [dict size $overloaded] of them over a limit"
@@ -432,9 +461,230 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
 
-# Route on the tracks, then check antennas
-lassign [split $routing_layers -] bottom top
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+# Keep the new routes off the tracks beside the frozen clock wires while routing. Rerouted nets that ran
+# beside them doubled the coupling of the always-on branch's root net, and with it made the array's input
+# registers 0.2 ns later at ss, which the top's frozen wires to the array pins cannot absorb.
+# A guard takes the first tracks that the clock net's own spacing leaves free, less every shape that stays.
+proc on_layer {box layer_name} {
+  if {[$box isVia]} {
+    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+    return [expr {$via ne "NULL" && $layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+  }
+  return [expr {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name}]
+}
+
+proc shapes_of {wire layer_name} {
+  set rects {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      if {$layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
+      lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+
+proc guard_clock_wires {layer_names tracks} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set guards {}
+  foreach layer_name $layer_names {
+    set layer [$tech findLayer $layer_name]
+    set pitch [$layer getPitch]
+    set width [$layer getWidth]
+    set spacing [$layer getSpacing]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+
+    # Shapes that stay: routed wires, supply straps and pins
+    set kept {}
+    set bands {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        foreach rect [shapes_of $wire $layer_name] {
+          lappend kept [odb::newSetFromRect {*}$rect]
+        }
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[on_layer $box $layer_name]} {
+            lappend kept [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[on_layer $box $layer_name]} {
+            lappend kept [odb::newSetFromRect [expr {[$box xMin] - 5 * $pitch}] [expr {[$box yMin] - 5 * $pitch}] \
+              [expr {[$box xMax] + 5 * $pitch}] [expr {[$box yMax] + 5 * $pitch}]]
+          }
+        }
+      }
+    }
+
+    # Bands beside each clock wire along the layer's direction
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+      set own $spacing
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        foreach rule [[$net getNonDefaultRule] getLayerRules] {
+          if {[[$rule getLayer] getName] eq $layer_name} { set own [$rule getSpacing] }
+        }
+      }
+      set reach [expr {$own + $width + ($tracks - 1) * $pitch}]
+      foreach rect [shapes_of [$net getWire] $layer_name] {
+        lassign $rect x1 y1 x2 y2
+        if {$horizontal && $x2 - $x1 >= 2 * $pitch} {
+          lappend bands [odb::newSetFromRect $x1 [expr {$y2 + $own}] $x2 [expr {$y2 + $reach}]]
+          lappend bands [odb::newSetFromRect $x1 [expr {$y1 - $reach}] $x2 [expr {$y1 - $own}]]
+        } elseif {!$horizontal && $y2 - $y1 >= 2 * $pitch} {
+          lappend bands [odb::newSetFromRect [expr {$x2 + $own}] $y1 [expr {$x2 + $reach}] $y2]
+          lappend bands [odb::newSetFromRect [expr {$x1 - $reach}] $y1 [expr {$x1 - $own}] $y2]
+        }
+      }
+    }
+
+    # Guards where nothing stays, clear of the kept shapes by their spacing. Each band is cut on its own, since
+    # the rectangles of their union come out in slivers across the bands.
+    set blocked [odb::bloatSet [odb::orSets $kept] $spacing]
+    set count 0
+    set length 0
+    foreach band $bands {
+      foreach rect [odb::getRectangles [odb::subtractSet $band $blocked]] {
+        set x1 [$rect xMin]; set y1 [$rect yMin]; set x2 [$rect xMax]; set y2 [$rect yMax]
+        set along [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
+        set across [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]
+        if {$along < $pitch || $across < $width / 2} continue
+        lappend guards [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        incr count
+        incr length $along
+      }
+    }
+    puts [format "eco: %d routing guards beside the clock wires on %s, %.0f um long" $count $layer_name [expr {$length / 1000.0}]]
+  }
+  return $guards
+}
+
+# Hold the frozen clock tree's inner wires as special wires of their nets while routing, since the router
+# otherwise rips them up and routes them again around its new neighbours: the always-on branch's root net came
+# back 13% longer. Leaf nets stay free, and so does a net whose wires on met1 or met2 pass beside a new cell,
+# because such wires, held, shut new pins in.
+# Each net keeps its own wire, detached meanwhile, and takes it back once routed.
+proc hold_clock_wires {} {
+  set held {}
+  set shape [odb::dbShape]
+
+  # New cells, and the tracks over them where their pins are reached
+  set reach 500
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::frozen_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [odb::newSetFromRect [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set cells [odb::orSets $boxes]
+  set beside 0
+
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [$net isSpecial]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+    }
+    if {$leaf} continue
+    set wire [$net getWire]
+    set low {}
+    foreach layer {met1 met2} {
+      foreach rect [shapes_of $wire $layer] { lappend low [odb::newSetFromRect {*}$rect] }
+    }
+    if {[llength $low] && [llength [odb::getRectangles [odb::andSet [odb::orSets $low] $cells]]]} {
+      puts "eco: [$net getName] passes beside new cells and is routed freely"
+      incr beside
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  puts "eco: [llength $held] inner nets of the frozen clock tree held as they are, $beside beside new cells left free"
+  return $held
+}
+
+proc release_clock_wires {held} {
+  foreach item $held {
+    lassign $item net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Route on the tracks with the guards in place and the clock tree's inner wires held
+proc route_guarded {} {
+  set guards [guard_clock_wires {met3 met4} 2]
+  set held [hold_clock_wires]
+  lassign [split $::routing_layers -] bottom top
+  set failed [catch {detailed_route -output_drc $::reports/eco_route_drc.rpt -bottom_routing_layer $bottom \
+    -top_routing_layer $top -verbose 1} message]
+  release_clock_wires $held
+  foreach guard $guards { odb::dbObstruction_destroy $guard }
+  puts "eco: [llength $guards] routing guards taken out"
+  if {$failed} { error $message }
+}
+
+route_guarded
+
+# Check the frozen drivers with new sinks on extracted wires, where some come out longer than their global
+# routes, and route again with the new sinks of each that breaks a limit behind a buffer
+extract_parasitics -ext_model_file [lindex $::env(FLOW_EXTRACTION) 1]
+write_spef $reports/eco_routed.spef
+read_spef $reports/eco_routed.spef
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_routed.rpt
+set file [open $reports/eco_electrical_routed.rpt]
+set late [dict create]
+foreach line [split [read $file] \n] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  set pin [lindex $line 0]
+  if {[dict exists $loaded_pins $pin]} { dict set late [[dict get $loaded_pins $pin] getName] [dict get $loaded_pins $pin] }
+}
+close $file
+puts "eco: [dict size $late] frozen nets with new pins over a limit once routed"
+if {[dict size $late]} {
+  global_route -start_incremental
+  set changed {}
+  foreach net [dict values $late] { lappend changed {*}[buffer_new_sinks $net] }
+  global_connect
+  place_new_cells
+  check_frozen placement
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  route_guarded
+}
 check_antennas -report_file $reports/eco_antenna.rpt
 report_design_area
 

@@ -667,24 +667,34 @@ def main():
     # A gate copy whose frozen gate shares a buffered clock net with other gates takes a copy of that buffer,
     # fed from the buffer's own input, so that the shared net keeps its load. The configuration gate's copy on
     # that net delayed the always-on gate behind it, and so the array's input registers, by 0.12 ns at ss.
+    # The rule holds up to the clock port: a feed copy on the partition's root net would load the root buffer,
+    # and so every register of the partition, and its new wire would be routed again with the root net. The root
+    # net's new loads and their wires delayed the array's input registers by 0.05 ns at ss.
     clock_copies = {}
 
-    def gate_clock(gate, pin, net, point):
-        if pin != "CLK" or net not in frozen.driver:
+    def clock_feed(net, sink):
+        if net not in frozen.driver:
             return ("db", net)
         driver = frozen.driver[net][0]
         feed = frozen.inputs_of(driver).get("A")
-        shared = [sink for sink, _ in frozen.sinks.get(net, []) if sink != gate]
-        if frozen.kind(driver) != "buffer" or feed not in frozen.driver or not shared or driver not in places:
+        shared = [other for other, _ in frozen.sinks.get(net, []) if other != sink]
+        if frozen.kind(driver) != "buffer" or not (feed in frozen.driver or feed in frozen.inputs) \
+                or not shared or driver not in places:
             return ("db", net)
         if driver not in clock_copies:
+            source = clock_feed(feed, driver)
             name = f"eco_clock_feed_{len(clock_copies)}"
             add_cell(name, CLOCK_FEED)
             location[name] = places[driver]
-            connect(name, "A", ("db", feed))
+            connect(name, "A", source)
             clock_copies[driver] = new_net(f"eco_clock_feed_net_{len(clock_copies)}")
             connect(name, "X", clock_copies[driver])
         return clock_copies[driver]
+
+    def gate_clock(gate, pin, net, point):
+        if pin != "CLK":
+            return ("db", net)
+        return clock_feed(net, gate)
 
     # Clock the new flops from leaves of their own branch
     by_clock = collections.defaultdict(list)
