@@ -88,7 +88,8 @@ proc drop_constant_drivers {net} {
 
 # Stitch flops into balanced chains of neighbours, one chain to a band of the core from west to east.
 # Each chain climbs the west half of its band and comes down the east half, so both ends face the south edge.
-proc scan_stitch {flops ports no_end buffer data_pin out_pin bin record} {
+# The flops in no_head are kept off the first place of a chain, as those in no_end are off the last.
+proc scan_stitch {flops ports no_end buffer data_pin out_pin bin record {no_head {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign $buffer buffer_name buffer_in buffer_out
@@ -112,6 +113,14 @@ proc scan_stitch {flops ports no_end buffer data_pin out_pin bin record} {
       while {$index >= 0 && [lindex $order $index] in $no_end} { incr index -1 }
       if {$index < 0} { error "scan_stitch: chain $chain holds only synchronizer stages" }
       set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+
+    # Keep the listed flops off the head of the chain
+    if {[lindex $order 0] in $no_head} {
+      set index 1
+      while {$index < $length - 1 && [lindex $order $index] in $no_head} { incr index }
+      if {$index >= $length - 1} { error "scan_stitch: chain $chain has no flop to lead it" }
+      set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
     }
 
     # Buffer the scan input into the first flop

@@ -4,6 +4,7 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/spc_top/views.tcl
 source flow/spc_top/settings.tcl
+source flow/spc_top/boundary.tcl
 open_top_checkpoint $::env(STAGE_IN) ss
 set block [ord::get_db_block]
 
@@ -41,13 +42,27 @@ foreach clock $clocks {
 }
 puts "scan: [llength $first_stages] flops that sample the other clock or a constant, kept off chain ends"
 
+# Find the partition boundary registers
+# The clock stage holds them at the partitions' mean arrival, which lies later
+# than the mean of the top's registers that sign-off holds the port registers to,
+# so a grade may keep them off both chain ends.
+set held_late {}
+if {$scan_ends_off_boundary} {
+  set pixel_clk_pins [get_pins -of_objects [get_cells -filter "ref_name == $pixel_cell" *] -filter "lib_pin_name == clk"]
+  find_boundary_registers $pixel_clk_pins $boundary_prefixes
+  foreach inst $flops(clk) {
+    if {[dict exists $::boundary_copies [string map {\\ ""} [$inst getName]]]} { lappend held_late $inst }
+  }
+  puts "scan: [llength $held_late] partition boundary flops, kept off chain ends"
+}
+
 # Stitch each clock's flops into its own chains
 # scan_stitch numbers its port buffers from 0 on every call, so rename them
 # after the chain before the next call.
 foreach {clock chains} [list reg_clk $scan_reg_clk_chains clk $scan_clk_chains] {
   set ports [lmap chain $chains { list "scan_in\[$chain\]" "scan_out\[$chain\]" }]
-  scan_stitch $flops($clock) $ports $first_stages $scan_port_buffer $scan_data_pin $scan_output_pin \
-    $scan_serpentine_bin $::env(FLOW_CHAINS).$clock
+  scan_stitch $flops($clock) $ports [concat $first_stages $held_late] $scan_port_buffer $scan_data_pin $scan_output_pin \
+    $scan_serpentine_bin $::env(FLOW_CHAINS).$clock $held_late
   set position 0
   foreach chain $chains {
     if {$chain != $position} {

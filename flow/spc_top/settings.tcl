@@ -120,6 +120,7 @@ set scan_port_buffer {sky130_fd_sc_hd__buf_2 A X}
 set scan_serpentine_bin 10.0
 set scan_clk_chains {0 1 2}
 set scan_reg_clk_chains {3}
+set scan_ends_off_boundary 0
 
 # Speed grade
 # A grade's own file sets only what differs from these settings.

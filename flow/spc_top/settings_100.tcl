@@ -1,5 +1,11 @@
 # Top level settings of the 100 MHz grade
 
+# Scan
+# The stitch put chain 0's head among the mask capture registers beside the SRAMs,
+# which the clock stage holds at the partitions' later mean, 0.593 ns after the
+# port registers' mean at ss, past sign-off's 0.5 ns.
+set scan_ends_off_boundary 1
+
 # Clock tree
 # At 10 ns the tap tree ended u_pixel2's clk pin 0.5 ns after u_pixel1's, and
 # nine rounds of one clkbuf_2 left the outer pins 0.43 ns short of the target,
