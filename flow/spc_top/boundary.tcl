@@ -207,6 +207,8 @@ proc kept_cell {cell} {
 # registers are all early, or at their own pins where a leaf net mixes them
 # with others. A whole net is delayed at the input of the cell that drives it,
 # because a small buffer in front of a strong driver's load added up to 0.6 ns.
+# Where boundary_delay_below_gates is set, a delay stays below the clock gate
+# of its branch, so that it stops with the gate in armed idle.
 # Returns the number of early registers and of buffers inserted.
 proc delay_early_registers {needs tolerance prefix small_buffer leaf_buffer} {
   set early {}
@@ -222,6 +224,7 @@ proc delay_early_registers {needs tolerance prefix small_buffer leaf_buffer} {
       if {[llength $driver] != 1} break
       set cell [get_cells -of_objects $driver]
       if {[kept_cell $cell]} break
+      if {$::boundary_delay_below_gates && [get_property $cell is_clock_gate]} break
       set input [clock_input $cell]
       if {$input eq "" || [clock_output $cell] eq ""} break
       set parent [get_nets -quiet -of_objects $input]
@@ -236,6 +239,7 @@ proc delay_early_registers {needs tolerance prefix small_buffer leaf_buffer} {
     set input ""
     if {[llength $driver] == 1 && ![kept_cell [get_cells -of_objects $driver]]} {
       set input [clock_input [get_cells -of_objects $driver]]
+      if {$::boundary_delay_below_gates && [get_property [get_cells -of_objects $driver] is_clock_gate]} { set input "" }
     }
     if {![all_early [sinks_below $net] $early]} {
       set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {

@@ -291,7 +291,9 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   foreach pin $pixel_clk_pins arrival $arrivals {
     if {$balance_target - $arrival <= $clock_balance_tolerance} continue
     set name [string map {/ _} [get_full_name $pin]]
-    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pin -buffer_name ${name}_balance -net_name ${name}_balance
+    set cell $clock_balance_buffer
+    if {$clock_pin_delay_cell ne "" && $balance_target - $arrival >= $clock_pin_delay_step} { set cell $clock_pin_delay_cell }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${name}_balance -net_name ${name}_balance
     incr delayed
   }
   puts $report "balance round $round: partition clk pins at ss [lmap value $arrivals { format %.3f $value }], $delayed delayed"

@@ -70,6 +70,9 @@ set clock_cluster_diameter 60.0
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_tolerance 0.08
 set clock_balance_rounds 9
+# A pin that lies a whole step early may take one delay cell for several buffers
+set clock_pin_delay_cell ""
+set clock_pin_delay_step 0.0
 # The partition pins are held this far after the latest pin, because the top's
 # latest boundary registers (the configuration write data behind the access
 # gate, and the always-on registers behind their tree of small buffers) lie up
@@ -82,6 +85,7 @@ set boundary_prefixes {ctl_ sts_ mask_ res_ cfg_}
 set boundary_tolerance 0.08
 set boundary_rounds 10
 set boundary_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set boundary_delay_below_gates 0
 # Sign-off allows port registers 0.5 ns from the mean; balance them to within 0.2
 set port_tolerance 0.2
 # The clock stage's balance of the port registers held at 12 ns, so the routed

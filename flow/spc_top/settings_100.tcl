@@ -11,6 +11,18 @@ set scan_ends_off_boundary 1
 # nine rounds of one clkbuf_2 left the outer pins 0.43 ns short of the target,
 # so the grade takes three rounds more.
 set clock_balance_rounds 12
+# The outer partition clk pins wait up to 1.5 ns at ss behind chains of clkbuf_2,
+# which run in armed idle. Placed in front of a pin, a clkdlybuf4s50_1 gave
+# 1.08 to 1.13 ns at ss for about twice a clkbuf_2's energy, so a pin still
+# 1.2 ns early takes one.
+set clock_pin_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set clock_pin_delay_step 1.2
+# Correction lane 2's input gate was alone on its tap and 2.4 ns early at ss,
+# and ten boundary rounds left its beat_valid register 1.04 ns early, so the
+# grade takes more rounds. The delays stay below the lane gates, where they
+# stop in armed idle.
+set boundary_rounds 16
+set boundary_delay_below_gates 1
 # Extracted, the FIFO's control registers on ev_ready lay 0.4 ns before the
 # mean, where the 4 ns that the event stream's budget leaves them missed setup
 # by 0.15 ns. The routed stage delays them once more, to within 0.1 ns.
