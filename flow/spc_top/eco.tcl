@@ -76,5 +76,66 @@ if {[llength $nets]} {
   check_placement -verbose
 }
 
+# Repair the last setup misses on the extracted wires
+# The flow's extraction read the event outputs about 25 ps kinder than sign-off,
+# so a grade may repair here with a margin for that gap.
+if {$eco_setup_margin ne ""} {
+  set folder [file dirname $::env(STAGE_OUT)]
+  foreach corner {ss ff} {
+    set rules [expr {$corner eq "ss" ? $::env(KIT_RCX_MAX) : $::env(KIT_RCX_MIN)}]
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $folder/9_eco_$corner.spef
+    read_spef -corner $corner $folder/9_eco_$corner.spef
+  }
+  read_sdc $::env(FLOW_SDC)
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  # Take the fill out and note each cell
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Repair setup, then hold where the repair took it below the margin
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  with_output_to_variable text { report_worst_slack -min -digits 3 }
+  if {![regexp {worst slack min ([-0-9.]+)} $text -> hold_slack]} { error "eco: no hold slack reported" }
+  if {$hold_slack < $route_hold_margin} {
+    repair_timing -hold -hold_margin $route_hold_margin
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # Route again every net of a cell that was added, moved or resized
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched { odb::dbWire_destroy [$net getWire] }
+  puts "eco: [dict size $touched] nets routed again after the setup repair"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_setup_drc.rpt -droute_end_iter $route_iterations
+  check_antennas -report_file $reports/eco_setup_antennas.rpt
+
+  # Fill the rows again
+  fill_tie_padding sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__fill_1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
 save_checkpoint $::env(STAGE_OUT)
 write_def [file dirname $::env(STAGE_OUT)]/9_eco.def

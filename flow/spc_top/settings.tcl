@@ -109,6 +109,7 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set route_iterations 64
 set route_repair_margin 10
 set route_repair_rounds 5
+set eco_setup_margin ""
 # Decap takes every gap of three sites or more, so fill_4 and fill_8 are left out
 set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

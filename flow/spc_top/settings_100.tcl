@@ -28,3 +28,8 @@ set boundary_delay_below_gates 1
 # by 0.15 ns. The routed stage delays them once more, to within 0.1 ns.
 set port_tolerance 0.1
 set route_port_rounds 2
+
+# Timing ECO
+# The router's hold repair left a dlygate4sd3_1 on an event output, and the flow's
+# extraction read that path 25 ps kinder than sign-off, which missed it by 27 ps.
+set eco_setup_margin 0.1
