@@ -77,8 +77,8 @@ if {[llength $nets]} {
 }
 
 # Repair the last setup misses on the extracted wires
-# The flow's extraction read the event outputs about 25 ps kinder than sign-off,
-# so a grade may repair here with a margin for that gap.
+# The flow's own timing read the event port paths kinder than flat timing over
+# both levels, so a grade may repair here with a margin for that gap.
 if {$eco_setup_margin ne ""} {
   set folder [file dirname $::env(STAGE_OUT)]
   foreach corner {ss ff} {
