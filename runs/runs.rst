@@ -459,3 +459,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 602,225 top, 617,943 grade top
+   * - spc_top_100-3
+     - 100 MHz grade's top balanced for the 74-row partition: boundary registers off the scan chain ends, a delay cell in the partition pin chains, boundary delays below the lane gates, 16 boundary rounds, setup repaired in the routed ECO stage; clocks and slack PASS but for the stale pending row, flat timing, clock branches, idle power, scan, spares and channels PASS
+     - +0.225 top, +0.004 flat
+     - 0
+     - +0.104 top, +0.110 flat
+     - 0
+     - 0
+     - --
