@@ -30,6 +30,6 @@ set port_tolerance 0.1
 set route_port_rounds 2
 
 # Timing ECO
-# The router's hold repair left a dlygate4sd3_1 on an event output, and the flow's
-# extraction read that path 25 ps kinder than sign-off, which missed it by 27 ps.
+# The router's hold repair left a dlygate4sd3_1 on two event outputs, which the
+# flow's own timing read at -0.002 ns and flat timing over both levels at -0.027 ns.
 set eco_setup_margin 0.1
