@@ -459,6 +459,14 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 602,225 top, 617,943 grade top
+   * - spc_pixel_eco-9
+     - the ECO stage keeps the frozen clock tree's wires: a root buffer copy at the clk pin, routing guards beside the clock wires, inner clock nets held, stronger new flops, a check on extracted wires; 13 layout attempts; the partition's groups and the top's slack, electrical and clocks groups pass
+     - +0.460 partition, +0.363 ECO top, +0.050 flat
+     - 0
+     - +0.095 partition, +0.007 ECO and metal tops, +0.039 flat
+     - 0
+     - 0
+     - 87,240 partition
    * - spc_top_100-3
      - 100 MHz grade's top balanced for the 74-row partition: boundary registers off the scan chain ends, a delay cell in the partition pin chains, boundary delays below the lane gates, 16 boundary rounds, setup repaired in the routed ECO stage; clocks and slack PASS but for the stale pending row, flat timing, clock branches, idle power, scan, spares and channels PASS
      - +0.225 top, +0.004 flat
