@@ -156,5 +156,11 @@ doc/images/spc_pixel.png: $(PIXEL_FINAL)/spc_pixel.gds flow/common/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/picture.py -rd gds=$< -rd lyp=$(KIT_PLATFORM)/sky130hd.lyp -rd out=$(abspath $@) -rd width=800
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
-readme-pictures: doc/images/spc_pixel.png doc/images/spc_top.png
+# The late change's partition, from its routed GDS
+doc/images/spc_pixel_eco.png: $(ECO_FINAL)/spc_pixel.gds flow/common/picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/picture.py -rd gds=$< -rd lyp=$(KIT_PLATFORM)/sky130hd.lyp -rd out=$(abspath $@) -rd width=800
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+readme-pictures: doc/images/spc_pixel.png doc/images/spc_pixel_eco.png doc/images/spc_top.png
 .PHONY: readme-pictures
