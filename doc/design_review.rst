@@ -424,16 +424,20 @@ rule that no test at the ports can check.
    * - T6
      - low
      - 100 MHz grade. With the frame's copies the partition grows to 74 rows, and the scan stitch
-       then puts the first register of chain 0 among the mask store's capture registers beside
-       the SRAMs, 0.593 ns after the port registers' mean at ss, past sign-off's 0.5 ns. The top's
-       own checks also miss: flat setup -0.027 ns at ss, a boundary register of ``u_pixel2``
-       0.559 ns from the mean (bar 0.300 ns), and armed idle 10.1% at tt (target 10%).
-     - None yet. No buffer makes a register earlier. Delaying the other 79 port registers to
-       within 0.35 ns of it broke the hold of ``ev_ready`` into the event FIFO by 0.016 ns at ff,
-       so that try was not kept. Keeping the capture registers off the chain heads is the next
-       try.
-     - Sign-off's clocks group of ``spc_top_100``, listed as pending.
-     - open
+       then put the first register of chain 0 among the mask store's capture registers beside
+       the SRAMs, which the clock stage holds at the partitions' later mean, 0.593 ns after the
+       port registers' mean at ss, past sign-off's 0.5 ns. The top's own checks also missed: flat
+       setup -0.027 ns at ss, a boundary register of ``u_pixel2`` 0.559 ns from the mean (bar
+       0.300 ns), and armed idle 10.1% at tt (target 10%).
+     - The grade's top keeps the partition boundary registers off both chain ends, delays an early
+       partition clk pin with one delay cell in place of a chain of buffers, keeps boundary delays
+       below the lane gates so that they stop in armed idle, takes 16 boundary rounds and repairs
+       setup to 0.1 ns in its routed timing stage (``runs/spc_top_100-3.rst``).
+     - Sign-off's clocks group of ``spc_top_100`` and the grade's own checks in ``release-10``:
+       port registers
+       within 0.146 ns of their mean at ss, flat setup +0.004 ns, farthest boundary register
+       0.298 ns at ss, armed idle 9.8% at tt.
+     - closed
    * - W1
      - high
      - A partition ``CONFIG`` write between a pixel's trigger and the end of its validation split
@@ -467,20 +471,20 @@ rule that no test at the ports can check.
      - ``make check-idle-power`` and the checks of the late change, the metal-only change and the
        grade measure at ss_100C_1v60 against the specification's 15%, and at tt against the 10%
        of this work, with each corner's Liberty, parasitics and partition views.
-     - The idle power checks of ``release-9``: 11.0% at ss and 9.4% at tt on the frozen design,
-       11.3% and 9.7% with the ECO, 11.3% and 9.8% with the metal-only change, 11.4% and 10.1%
-       for the grade (its tt figure listed).
+     - The idle power checks of ``release-10``: 11.0% at ss and 9.4% at tt on the frozen design,
+       11.3% and 9.7% with the ECO and with the metal-only change, 11.2% and 9.8% for the grade.
      - closed
    * - W4
      - medium
-     - The tops keep their cells, and the frame's copies raise the hold requirement of the ECO
-       partition's timing view at the array pins: ``px_col[46]`` needs 1.152 ns at ss against
-       1.003 ns with the late change alone and 0.888 ns frozen. ``px2_col[46]`` into ``u_pixel2``
-       misses hold by 0.078 ns at ss and ``px3_col[0]`` into ``u_pixel3`` by 0.021 ns at ff.
-     - None yet. The copies and their wires load the always-on branch behind the array's input
-       registers; a copy of the shared clock buffer in front of the configuration gate's copy and
-       the ``block_count`` flops off the array's leaves took back about 0.14 ns at ss. Flat timing
-       over the four placements meets hold at +0.016 ns at ff.
-     - Sign-off's slack group of ``spc_top_eco`` and ``spc_top_metal``, listed as pending
-       (``release-9``).
-     - open
+     - The tops keep their cells, and the late change's partition view asked more hold at the
+       array pins than the frozen view: 0.264 ns more at ``px_col[46]`` at ss, because its new
+       wires ran beside the always-on branch's clock wires and its clock gate copies loaded the
+       root net. ``px2_col[46]`` into ``u_pixel2`` missed hold by 0.078 ns at ss and ``px3_col[0]``
+       into ``u_pixel3`` by 0.021 ns at ff.
+     - The ECO feeds the copies' branches from the ``clk`` pin through a copy of the root buffer,
+       guards the two free tracks beside every frozen clock wire on met3 and met4 while it
+       routes, and holds the tree's inner nets as they are (the specification's *ECO routing*).
+       The rise is 0.146 ns at ss.
+     - Sign-off's slack group of ``spc_top_eco`` and ``spc_top_metal`` in ``release-10``: hold +0.007 ns at ss
+       and +0.008 ns at ff at the array pins.
+     - closed

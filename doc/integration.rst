@@ -686,13 +686,16 @@ You apply it with ``make eco-pixel eco-top``. The first target patches a copy of
 synthesizes it and edits the routed partition, and leaves the database, netlist, GDS and SPEF in
 ``build/eco/spc_pixel/final/`` and, with ``eco-pixel-views``, the abstract and timing views in
 ``build/eco/spc_pixel/views/``, under the frozen partition's file names. The second merges that
-GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. The ECO adds 1,099
-cells, moves and resizes none, and reroutes 2,518 nets (run ``release-9``). Copies of
+GDS into the top's final layout as ``build/eco/spc_top/final/spc_top.gds``. The ECO adds 1,070
+cells, moves and resizes none, and reroutes 2,662 nets (run ``release-10``). Copies of
 ``u_gate_config`` and of its root buffer clock the 64 inhibit flops through 8 new leaves, and
 copies of ``u_gate_timestamp``, its root buffer and two inner buffers clock the 70 frame copies
-through 8 more. The cell count is 5 over the ECO's own bound of twice the specification's estimate,
-so both ECO levels end SIGNOFF OPEN on that item alone. The partition's utilization rises to
-56.0%, above its 50% target, because the outline is kept. ``signoff/pending`` lists both.
+through 8 more. Both branches are fed from the ``clk`` pin through a copy of the partition's root
+buffer, and the ECO routes its nets around the frozen clock wires, so the array's input registers
+keep their clock within what the top's frozen wires to ``px_col`` and ``px_row`` allow. The top's
+hold at those pins is the margin that is left, +0.007 ns at ss and +0.008 ns at ff in
+``release-10``. The partition's utilization rises to 56.7%, above its 50% target, because the
+outline is kept, and ``signoff/pending`` lists it.
 
 SRAM timing
 -----------

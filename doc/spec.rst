@@ -990,14 +990,14 @@ drivers. The estimate below uses the cell sizes of ``sky130_fd_sc_hd``.
      - 20
      - 220
      - same
-   * - Repeaters on the 64 inhibit bits, which run 300 to 700 um from the configuration region
-       to the copies, one each
-     - 64
-     - 320
+   * - Drive of the 64 inhibit bits, which run 300 to 700 um from the configuration region to
+       the copies: the strongest flop of its kind, and a repeater where that is not enough
+     - up to 64
+     - 240 to 560
      - between the two regions
    * - Total
      - about 547
-     - about 7,160
+     - about 7,080 to 7,400
      -
 
 The configuration region holds 11,700 um2 of filler at 38% logic, and the column region
@@ -1023,9 +1023,34 @@ leaves that stay within the branch's largest leaf, so that no leaf's clock slew 
 others'.
 
 The cells do not fit the utilization target. The routed partition, spares included, is at 50.7% of
-its 158,523 um2 of rows, and the added cells bring it to about 55.2% (56.8% measured, with the
+its 158,523 um2 of rows, and the added cells bring it to about 55.2% (56.7% measured, with the
 repair buffers), above the 50% target and its tolerance of one point. The outline is kept, as the
 change requires, so this stands as a miss of the ECO and is not relaxed.
+
+ECO routing
+~~~~~~~~~~~
+
+The array's input registers (``col_sample`` and the row registers) sit at the end of the
+always-on branch, and the top closes hold into ``px_col`` and ``px_row`` against the arrival that
+the partition's timing view gives them. The top's frozen wires to the array pins leave little
+hold margin, so their clock must come little later than in the frozen layout, and the ECO keeps
+the frozen tree's wires and their load:
+
+* The copies' branches are fed from the ``clk`` pin through a copy of the partition's root
+  buffer (``clkbuf_2``), so the root net keeps its pins and its wire.
+* While the changed nets are routed, guards cover the two free tracks beside each frozen clock
+  wire on met3 and met4 (the clock layers), beyond the net's own spacing. The inner nets of the
+  frozen tree, those that drive no flop, are held as special wires, so that the router cannot rip
+  them up and route them again. A held net whose met1 or met2 wires pass within 0.5 um of a new
+  cell is left free, because its wires would shut the new cell's pins in.
+* A new flop whose output breaks the slew or load limit on the global routes takes the strongest
+  drive of its kind in place of a repeater.
+* After routing, the frozen drivers that gained sinks are checked on extracted parasitics, and
+  the new sinks of any that breaks a limit are moved behind a buffer and routed again.
+
+The new wires still add crossing and fringe capacitance to the frozen clock nets, which makes the
+array's input registers about 0.15 ns later at ss than in the frozen layout. The top's hold at the array pins is the
+margin that this leaves.
 
 What is not changed
 ~~~~~~~~~~~~~~~~~~~
