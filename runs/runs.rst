@@ -475,3 +475,11 @@ reach the stage that gives the figure.
      - 0
      - 0
      - --
+   * - release-10
+     - clean make signoff of f55c1b9, product and grade lanes, 133 minutes: spc_pixel, spc_top, spc_pixel_eco, spc_top_eco, spc_top_metal, spc_pixel_100 PASS, spc_top_100 OPEN on its stall_bit groups; 20 steps passed, eco-checks failed on the listed utilization; release runs of the six PASS, hand-off written
+     - +0.530 partition, +1.329 top, +0.460 ECO partition, +0.363 ECO and metal tops, +0.050 ECO flat, +0.300 grade partition, +0.225 grade top, +0.004 grade flat
+     - 0
+     - +0.081 partition, +0.054 top, +0.095 ECO partition, +0.008 ECO and metal tops (+0.007 at ss), +0.079 grade partition, +0.104 grade top
+     - 0
+     - 0
+     - 602,225 top, 623,761 grade top

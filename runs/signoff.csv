@@ -32,18 +32,18 @@ spc_pixel_100,wire_length_um,289466
 spc_pixel_eco,bench_cycles_per_event,64
 spc_pixel_eco,bench_idle_end_ns,101275
 spc_pixel_eco,bench_idle_start_ns,77275
-spc_pixel_eco,cell_area_um2,87280
+spc_pixel_eco,cell_area_um2,87239.9
 spc_pixel_eco,core_area_um2,158523
 spc_pixel_eco,die_area_um2,169946
 spc_pixel_eco,excepted_endpoints,0
 spc_pixel_eco,exceptions,6
-spc_pixel_eco,hold_slack_ns,0.090615
+spc_pixel_eco,hold_slack_ns,0.09531
 spc_pixel_eco,period_ns,12
-spc_pixel_eco,power_mw,5.56279
-spc_pixel_eco,setup_slack_ns,0.458079
+spc_pixel_eco,power_mw,5.5451
+spc_pixel_eco,setup_slack_ns,0.459636
 spc_pixel_eco,synth_cells,4955
 spc_pixel_eco,timed_endpoints,11241
-spc_pixel_eco,wire_length_um,420423
+spc_pixel_eco,wire_length_um,426026
 spc_top,bench_cycles_per_event,64
 spc_top,bench_idle_end_ns,273974
 spc_top,bench_idle_start_ns,249974
@@ -68,20 +68,20 @@ spc_top_100,bench_idle_end_ns,267082
 spc_top_100,bench_idle_start_ns,247082
 spc_top_100,bench_load_end_ns,243672
 spc_top_100,bench_load_start_ns,172423
-spc_top_100,cell_area_um2,617943
+spc_top_100,cell_area_um2,623761
 spc_top_100,core_area_um2,4.80016e+06
 spc_top_100,die_area_um2,4.9152e+06
 spc_top_100,die_aspect,3
 spc_top_100,excepted_endpoints,8274
 spc_top_100,exceptions,12
-spc_top_100,hold_slack_ns,0.039195
+spc_top_100,hold_slack_ns,0.103769
 spc_top_100,max_delays_ns,50
 spc_top_100,period_ns,10
-spc_top_100,power_mw,88.299
-spc_top_100,setup_slack_ns,0.2967
+spc_top_100,power_mw,88.3633
+spc_top_100,setup_slack_ns,0.224817
 spc_top_100,synth_cells,22326
 spc_top_100,timed_endpoints,84736
-spc_top_100,wire_length_um,3.44502e+06
+spc_top_100,wire_length_um,3.46699e+06
 spc_top_eco,bench_cycles_per_event,64
 spc_top_eco,bench_idle_end_ns,287210
 spc_top_eco,bench_idle_start_ns,263210
@@ -93,11 +93,11 @@ spc_top_eco,die_area_um2,4.9152e+06
 spc_top_eco,die_aspect,3
 spc_top_eco,excepted_endpoints,8266
 spc_top_eco,exceptions,12
-spc_top_eco,hold_slack_ns,-0.07809
+spc_top_eco,hold_slack_ns,0.006923
 spc_top_eco,max_delays_ns,40
 spc_top_eco,period_ns,12
-spc_top_eco,power_mw,76.0461
-spc_top_eco,setup_slack_ns,0.885277
+spc_top_eco,power_mw,75.9792
+spc_top_eco,setup_slack_ns,0.363246
 spc_top_eco,synth_cells,22370
 spc_top_eco,timed_endpoints,84725
 spc_top_eco,wire_length_um,3.43794e+06
@@ -112,11 +112,11 @@ spc_top_metal,die_area_um2,4.9152e+06
 spc_top_metal,die_aspect,3
 spc_top_metal,excepted_endpoints,8270
 spc_top_metal,exceptions,12
-spc_top_metal,hold_slack_ns,-0.07797
+spc_top_metal,hold_slack_ns,0.007042
 spc_top_metal,max_delays_ns,40
 spc_top_metal,period_ns,12
-spc_top_metal,power_mw,76.0553
-spc_top_metal,setup_slack_ns,0.885396
-spc_top_metal,synth_cells,22231
+spc_top_metal,power_mw,75.9885
+spc_top_metal,setup_slack_ns,0.363364
+spc_top_metal,synth_cells,22240
 spc_top_metal,timed_endpoints,84731
 spc_top_metal,wire_length_um,3.44084e+06
