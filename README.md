@@ -65,8 +65,6 @@ Release 1.3 holds, beside what release 1.2 held:
 - The late change's ECO keeps the frozen clock tree's wires and load, so the array's input
   registers stay within what the top's frozen wires to `px_col` and `px_row` allow (the
   specification's *ECO routing*). It adds 1,070 cells against its bound of 1,094.
-
-  ![Routed partition with the late change](doc/images/spc_pixel_eco.png)
 - Armed-idle power is measured at ss_100C_1v60, the requirement's corner, against its 15%, and at
   tt against this work's 10%.
 - The mask SRAM's typical-only arcs take derates from the kit's own corners, read by
@@ -84,6 +82,8 @@ Release 1.3 holds, beside what release 1.2 held:
   partition is 880 x 212.16 um (74 rows). `make signoff` builds and signs it off in a lane of its
   own.
 
+![Routed partition with the late change](doc/images/spc_pixel_eco.png)
+
 ## Earlier releases
 
 | Release | Commit | Figures from | Configurations signed off |
@@ -96,7 +96,7 @@ Release 1.2 added spare cells and decap fill to the base layers of both levels a
 change `STATUS.STALL`. Its frame decisions could mix two `CONFIG` words, and its figures through
 the SRAMs rest on a 10% derate. `runs/release-6.rst` holds its figures.
 
-## Spare cells and fill
+## Spare cells and the metal-only change
 
 The partition holds 11 groups of 13 cells (1,225 um2, 1.6% of its cell area) spread along the
 trigger tree, TDC decoder, row mask, popcount tree, accumulators and result port. The top holds
