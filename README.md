@@ -42,7 +42,8 @@ SIGNOFF PASS: `spc_pixel` 29 checks, `spc_top` 31, `spc_pixel_eco` 30, `spc_top_
 `spc_top_metal` 32 and `spc_pixel_100` 29. `spc_top_100` is not released, because its `stall_bit`
 groups are open. `make handoff` then wrote 83 files of `spc_pixel`, `spc_pixel_eco`, `spc_top` and
 `spc_top_metal`, and 29 of the grade's partition and top, from that build. CI's test command
-(`.ci/run`) passed its 12 steps on a fresh clone of `f55c1b9` in 33 minutes.
+(`.ci/run`) passed its 12 steps on a fresh clone of `f55c1b9` in 33 minutes, and on one of
+`9e51483`, which adds the README picture's make rule, in 20 minutes.
 
 Open, in `signoff/pending` with its figure:
 
